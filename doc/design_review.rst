@@ -1,0 +1,121 @@
+=====================
+Design review results
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases through
+it and reported faults that they could show, each with its failing case. A
+second reading of the plan and the requirements added five cases (S1 to S5).
+The table keeps every finding, the fix that went into the Atria-ICS
+specification and plan, and the bench run or flow run that covers it. Bench
+runs are named by their plusargs, as in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partition port register takes the next solve's currents while the
+       lanes still multiply the last three columns of the current solve, so
+       every back-to-back solve is wrong.
+     - serious
+     - A 256-bit stream register in ``part_port``, loaded in the cycle before
+       the first product. Only the streamed column crosses the partition
+       channel.
+     - ``test=backtoback`` and ``test=workload``, every voltage checked
+       bit for bit.
+   * - R2
+     - With eight lanes and two output-buffer entries, steps are accepted
+       every 10 cycles instead of 8.
+     - moderate, serious at eight lanes
+     - Output-buffer depth from ``MAC_LANES``: 2 at two and four lanes, 3 at
+       eight (``OUT_DEPTH`` in ``ics_pkg``).
+     - Throughput goal on ``test=workload``, and the lane-count script that
+       runs the workload at two and eight lanes.
+   * - R3
+     - After power-up, or a core reset in the middle of a fallback build,
+       misses are solved from a random or half-written slot 0.
+     - serious
+     - Core-domain fallback-ready flag, cleared by core reset and by the start
+       of a fallback build, set by its last word. ``me_ready`` is low while it
+       is clear.
+     - ``test=core_reset`` (reset in mid fallback build, then a step in the
+       first cycle ``me_ready`` allows), and the four-state reset simulation.
+   * - R4
+     - A core reset between the core seeing a mailbox request and the ring
+       seeing the acknowledge repeats the command or hangs the ring side. A
+       ring reset inside the synchronizer window makes the core execute a
+       write of zeros.
+     - serious
+     - Each side's handshake flip-flops are reset only by its own reset. After
+       a core reset a stale request is acknowledged without effect and
+       command dropped is set. Command and data flip-flops have no reset.
+     - ``test=mailbox_reset``.
+   * - R5
+     - The output shift lived in the ring domain and fed the datapath
+       unsynchronized, and status counts crossed as raw binary.
+     - serious
+     - The output shift is core-domain configuration, sent with each solve as
+       ``sv_shift``. Counts cross as Gray codes through synchronizers.
+     - ``signoff`` crossings at both levels, and ``test=ring_update``.
+   * - R6
+     - Reset synchronizers stitched into a scan chain pulse the asynchronous
+       resets during shift and clear the chains while they load.
+     - serious
+     - In scan mode each reset synchronizer passes its reset pin straight
+       through.
+     - The scan shift simulation through every chain.
+   * - R7
+     - The engine's validating tag write slips behind a lookup of the same
+       state, which misses and starts a second rebuild, so the state ends up
+       in both ways.
+     - moderate
+     - The compare stage takes a validating write that lands after its read
+       into account, the engine starts nothing for its latest rebuild state,
+       and validation points the LRU bit at the other way.
+     - The lookup pipeline model, and ``test=validate_race``.
+   * - S1
+     - Under sustained traffic a fallback build waits for a moment with no
+       solve in flight that never comes, and blocks every rebuild meanwhile.
+     - serious
+     - Once the command is pending and the engine is idle, ``me_ready`` is
+       driven low first, the solves in flight drain, and then the build
+       starts.
+     - ``test=commands`` (fallback build during the sustained workload).
+   * - S2
+     - A ring reset after the core executed a command, but before the ring
+       withdrew its request, repeats the command, because the core's
+       synchronizer still shows the request.
+     - serious
+     - The ring reset does not touch core-side flip-flops. The core sees the
+       request fall and drops its acknowledge without executing again.
+     - ``test=mailbox_reset`` (ring reset right after a fallback build
+       command executed, with the low periods of ``me_ready`` counted).
+   * - S3
+     - A core reset during a stamp SRAM access can disturb a word, and the
+       plan asked software to reload nothing.
+     - moderate
+     - The stamp SRAM is undefined after a core reset. Software reloads every
+       base and stamp word before the fallback build.
+     - Specification (Stamps-changed flag), and the recovery sequence in
+       ``test=core_reset``.
+   * - S4
+     - A rebuild that starts in the middle of a stamp update caches the
+       inverse of a matrix that never existed.
+     - moderate
+     - A stamps-changed flag, set by every stamp write and by core reset,
+       cleared by the flush command. No miss rebuild starts while it is set.
+     - ``test=commands``.
+   * - S5
+     - A ring update while the mailbox still holds a waiting command has no
+       defined outcome and can lose a stamp write.
+     - moderate
+     - An update to a busy mailbox is ignored and sets update dropped.
+       Mailbox busy is reported apart from engine busy, and software polls
+       it.
+     - ``test=commands``.

@@ -1,0 +1,529 @@
+=====================================
+Atria-ICS specification and plan
+=====================================
+
+Atria-ICS solves the node equations of a switched power converter once per
+simulation step of a hardware-in-the-loop simulator. Every step the model
+engine sends a 24-bit switch state and sixteen 16-bit node injection currents.
+The block looks the switch state up in a cache of inverse conductance matrices
+and returns sixteen 24-bit node voltages, the product of the cached inverse and
+the current vector. On a miss the step is solved with the fixed-conductance
+fallback inverse in slot 0, and a Gauss-Jordan engine rebuilds the missing
+inverse in the background so that later steps in the same state hit.
+
+The design has two levels. The top, ``atria_ics``, holds the input register,
+the lookup, the Gauss-Jordan engine, the result collection and the ring master.
+Four identical hardened partitions, ``solve_part`` (instances ``u_part0`` to
+``u_part3``), each hold four rows of every cached inverse and the
+multiply-accumulate lanes that use them. Partition ``u_partN`` computes node
+voltages 4N to 4N+3. The port tables, ring registers and the outcome of
+requests that meet on one resource are in the Atria-ICS interface
+specification.
+
+The core clock ``clk`` runs at 115 MHz (8.695 ns). The ring clock ``ring_clk``
+runs at up to 25 MHz and is asynchronous to ``clk``.
+
+Normal operation
+================
+
+Step acceptance
+---------------
+
+A step is accepted at a rising edge of ``clk`` at which ``me_valid`` and
+``me_ready`` are both high. The input register captures ``me_state`` and
+``me_current`` at that edge, together with the output shift in effect at
+that edge. Node current j is ``me_current[16j+15:16j]``.
+
+Lookup
+------
+
+The state S is hashed to a 6-bit set index by folding its four 6-bit groups
+with XOR::
+
+    set = S[5:0] ^ S[11:6] ^ S[17:12] ^ S[23:18]
+
+The tag store is one 64-word by 64-bit SRAM, one word per set. Way w of a set
+occupies bits ``32w+31`` to ``32w`` of its word.
+
+============  ===========================================
+Bits of way   Meaning
+============  ===========================================
+31            valid
+30 to 24      zero
+23 to 0       switch state held in this way
+============  ===========================================
+
+The full state is stored, so a hit never aliases. Slots are bound to ways,
+slot = 2 x set + way, which gives slots 0 to 127. Slot 0 holds the fallback
+inverse, so set 0 has only way 1 and way 0 of set 0 is never compared.
+
+Way w of the set hits when it is valid and its state equals S. At most one way
+can hit, because the protocol below never holds one state in both ways. The
+lookup result is then:
+
+========  =============  ========  ==============================
+Outcome   Slot           ob_hit    LRU bit of the set afterwards
+========  =============  ========  ==============================
+hit way w 2 x set + w    1         1 - w (the other way is next)
+miss      0              0         unchanged
+========  =============  ========  ==============================
+
+One LRU bit per set is kept in flip-flops. It names the way to replace next.
+Core reset and flush clear every LRU bit to 0.
+
+Solve
+-----
+
+The slot, the current vector and the output shift are broadcast to all four
+partitions. Bank r of partition N holds row 4N+r of every slot in four 64-bit
+words, at address 4 x slot + w. Word w holds the coefficients of columns 4w to
+4w+3, column 4w+c in bits ``16c+15`` to ``16c``.
+
+Each partition streams its four rows through ``MAC_LANES`` lanes. A solve
+occupies the lanes for ``SOLVE_CYCLES`` = 64 / ``MAC_LANES`` cycles, which is
+the initiation interval.
+
+==========  =========================================================
+MAC_LANES   Lane schedule in solve cycle t
+==========  =========================================================
+2           lane l works on row l + 2 x (t mod 2), column t / 2
+4           lane l works on row l, column t
+8           lane l works on row l mod 4, column 2t + l / 4; the two
+            partial sums of a row are added at the end
+==========  =========================================================
+
+The currents stream from a 256-bit stream register in ``part_port``, loaded in
+the cycle before the first product of each solve, so that the port register
+can take the next vector while the lanes still use the last one. A bank is
+read at most every other cycle, so a refill write always finds a free bank
+cycle within two cycles and never stalls a solve.
+
+Result
+------
+
+Each partition rounds each sum with the output shift that came with the solve
+and saturates it to 24 bits. The top collects the four 96-bit returns into an
+output buffer and presents 384 bits on ``ob_voltage`` with ``ob_hit``. Node
+voltage i is ``ob_voltage[24i+23:24i]``. Results leave in the order in which
+steps were accepted. ``ob_valid``, ``ob_voltage`` and ``ob_hit`` hold while
+``ob_valid`` is high and ``ob_ready`` is low, and an entry leaves at the edge
+at which both are high.
+
+Credits
+-------
+
+Input is paced by credits, and no stall signal is sent to the partitions, so
+the partition pipeline always runs at fixed latency. ``me_ready`` is high at
+an edge only when all of these hold:
+
+* the core is out of reset and no flush is running,
+* the fallback-ready flag is set and no fallback build holds the input,
+* no step was accepted in the last ``SOLVE_CYCLES`` - 1 cycles,
+* the solves in flight plus the occupied output-buffer entries are fewer than
+  ``OUT_DEPTH``.
+
+Every solve in flight owns a buffer entry, so the depth is the round trip over
+the interval, rounded up. The round trip runs from acceptance to the edge at
+which the credit is back.
+
+==========  ===============  ==================  ==========
+MAC_LANES   Interval         Latency (planned)   OUT_DEPTH
+==========  ===============  ==================  ==========
+2           32               43                  2
+4           16               27                  2
+8           8                20                  3
+==========  ===============  ==================  ==========
+
+Latency is counted from the accepting edge to the first edge at which
+``ob_valid`` is seen high for that step, with ``ob_ready`` high and no
+refill or rebuild traffic. The requirement is at most 14 + 64 / ``MAC_LANES``
+cycles (30 at four lanes). Sustained throughput on hits, with ``me_valid`` and
+``ob_ready`` held high, is one step every ``SOLVE_CYCLES`` cycles.
+
+Latency plan at four lanes
+--------------------------
+
+=======  ==============================================  ==========
+Cycle    Stage                                           Level
+=======  ==============================================  ==========
+0        input register captures the step                top
+1        hash, tag SRAM address                          top
+2        tag read (5.2 ns at slow), raw ways registered  top
+3        compare, slot select, LRU, broadcast register   top
+4        partition port register                         partition
+5        bank address and read                           partition
+6        bank data registered, stream register loaded    partition
+7-23     16 products into a two-stage multiply-add       partition
+24       round, saturate, result register                partition
+25       return register                                 top
+26       output buffer, ``ob_valid`` high                top
+=======  ==============================================  ==========
+
+That is 27 edges against the limit of 30, so three cycles remain for long
+wires found by the floorplan. Every SRAM read goes straight into a register,
+since no SRAM here reads in less than 5 ns at the slow corner.
+
+Numeric formats
+===============
+
+Every value is two's complement. ``sat_n(x)`` clips x to the range of an n-bit
+signed number. ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity.
+
+=======================  ======  ========  ==========================
+Quantity                 Bits    Format    Range
+=======================  ======  ========  ==========================
+node current             16      integer   -32768 to 32767
+coefficient              16      Q4.12     -8 to 8 - 2^-12
+accumulator              36      Q24.12    exact, cannot overflow
+node voltage             24      integer   after the output shift
+Gauss-Jordan value       24      Q8.16     -128 to 128 - 2^-16
+base and stamp value     24      Q8.16     as above
+output shift             5       unsigned  0 to 31
+=======================  ======  ========  ==========================
+
+Solve arithmetic
+----------------
+
+For node i with coefficients c(i, j) and currents x(j)::
+
+    acc(i) = sum over j = 0..15 of c(i, j) * x(j)            (exact, 36 bits)
+    v(i)   = sat_24((acc(i) + round) >>> shift)
+    round  = 2^(shift - 1) if shift > 0, else 0
+
+For example, with shift 12 the voltage is the product in the units of the
+current times ohms, rounded half up. A result that saturates increments the
+partition's saturation counter (one count per solve in which any of the
+partition's four results saturated).
+
+Matrix build
+------------
+
+The stamp SRAM (256 words of 32 bits) holds the base upper triangle and the
+switch stamps. Bits 23 to 0 of a base word hold a Q8.16 value, and bits 31 to
+24 are ignored.
+
+==================  ===========================================
+Address             Content
+==================  ===========================================
+0 to 135            base entry G(i, j), i <= j, at
+                    16i - i(i-1)/2 + (j - i)
+136 + 4k + m        stamp word m (0 to 3) of switch k (0 to 23)
+232 to 255          unused
+==================  ===========================================
+
+A stamp word holds node a in bits 31 to 28, node b in bits 27 to 24 and a
+conductance g (Q8.16) in bits 23 to 0. The engine builds G as follows:
+
+1. G(i, j) = G(j, i) = base entry (i, j) for every i <= j.
+2. For k = 0 to 23 with state bit k set, and for m = 0 to 3, the stamp word
+   is applied in this order: G(a, a) = sat_24(G(a, a) + g); if a differs
+   from b, G(b, b) = sat_24(G(b, b) + g), G(a, b) = sat_24(G(a, b) - g) and
+   G(b, a) = sat_24(G(b, a) - g). A word with a equal to b stamps a
+   conductance from node a to ground. A zero word changes nothing.
+
+The fallback inverse is built the same way from the base alone (state 0).
+
+Inversion
+---------
+
+G is inverted in place by Gauss-Jordan elimination without pivoting, which is
+safe because the nodal matrix is diagonally dominant. With
+``mul(a, b) = (a * b + 2^15) >>> 16`` (a Q8.16 product rounded half up), for
+k = 0 to 15:
+
+1. P = G(k, k). If P <= 512 (that is, at most 2^-7), R = 2^23 - 1 and the
+   sticky pivot-fault flag is set when P <= 0. Otherwise
+   R = min(floor(2^32 / P), 2^23 - 1).
+2. G(k, k) = R, and G(k, j) = sat_24(mul(G(k, j), R)) for every j other
+   than k.
+3. For every row i other than k: F = G(i, k) as it was before this step,
+   G(i, k) = sat_24(-mul(F, R)), and G(i, j) = sat_24(G(i, j) - mul(F, G(k, j)))
+   for every j other than k, using row k as scaled in step 2.
+
+Conversion
+----------
+
+Each entry x of the inverse becomes the coefficient
+``sat_16((x + 8) >>> 4)``, from Q8.16 to Q4.12. Row i of the inverse is
+written to partition i / 4, bank i mod 4, addresses 4 x slot to 4 x slot + 3.
+
+Software scales its conductances (the unit of one Q8.16 step) so that every
+entry of G and of its inverse fits, and chooses the output shift so that the
+voltages fit in 24 bits.
+
+Inverse rebuild and the cache protocol
+======================================
+
+The Gauss-Jordan engine (``gj_engine``) starts a rebuild of S on a miss on S
+only when all of these hold: the engine is idle, no flush or fallback build is
+pending or running, the stamps-changed flag is clear, and S differs from the
+state of the engine's latest rebuild. The latest rebuild state is forgotten at
+a flush and at core reset. A miss that starts nothing is still solved from
+slot 0.
+
+A rebuild runs in this order, and the order is what keeps a hit from ever
+reading a half-written slot.
+
+1. Latch S, pick the victim way (the set's LRU bit, or way 1 in set 0) and so
+   the slot.
+2. Write the victim way invalid, using the tag SRAM bit mask so that the other
+   way is untouched. Lookups have priority on the tag port, and the engine
+   waits for a free cycle.
+3. Start a guard of 64 cycles. No refill write to the slot may come earlier.
+   The guard covers the longest time from a tag read to the last bank read of
+   that solve, about 27 cycles at two lanes, the slowest case.
+4. Build G in the work SRAM (two-port, 256 x 32, entry (i, j) at address
+   16i + j), then invert it in place. The engine has one 24 x 24
+   multiply-subtract per cycle and a sequential reciprocal unit, about 5,000
+   cycles in all.
+5. Convert each entry to a coefficient and send 64 refill words, 16 to each
+   partition, at most one word every two cycles to any one partition.
+6. When the last word has been written into every partition's bank, write the
+   way valid with tag S and point the set's LRU bit at the other way. The
+   rebuild counter increments.
+
+The compare stage also takes the engine's validating tag write into account
+when that write lands between the lookup's tag read and its compare, so such
+a lookup sees the new way. A lookup that still misses around the validating
+write starts nothing, because S equals the engine's latest rebuild state. No
+state is therefore ever held in both ways of a set.
+
+A lookup that read the old tag of the victim way before step 2 hits the old
+inverse, which is intact until the guard has run out. Every rebuild, from the
+miss to the first step that can hit, takes at most 8,000 cycles when no flush,
+fallback build or stamp write intervenes.
+
+Flush
+-----
+
+A flush (ring command, and always after a core reset) writes every tag word
+invalid, clears every LRU bit and the engine's latest rebuild state, and
+cancels a miss rebuild in progress, which then never validates its tag. It
+holds ``me_ready`` low while it runs (64 tag writes and a few cycles). A flush
+command also clears the stamps-changed flag. The flush after a core reset does
+not.
+
+Fallback build
+--------------
+
+A fallback build writes slot 0 from the base matrix alone. The command is held
+pending while the engine finishes a miss rebuild, and no new rebuild starts
+while it is pending. Once the engine is idle, ``me_ready`` is driven low, the
+solves in flight drain (the last one has returned its result to the top), and
+the build starts. The core-domain fallback-ready flag is cleared by a core
+reset and by the start of a fallback build, and set once the last refill word
+of slot 0 has been written. ``me_ready`` stays low while the flag is clear, so
+a step is never solved from a random or half-written slot 0. A fallback build
+completes in bounded time under any legal traffic, because the input stops
+first. A flush does not cancel a fallback build.
+
+Stamps-changed flag
+-------------------
+
+The core-domain stamps-changed flag is set by core reset and by every stamp
+write, and cleared by the flush command. While it is set no miss rebuild
+starts, so no inverse is built from a half-updated matrix. Misses are then
+solved from slot 0.
+
+After a core reset the stamp SRAM contents are undefined, because a reset
+that lands during an SRAM access can disturb a word. Software must therefore,
+after every core reset:
+
+1. wait for the post-reset flush to end (ring status),
+2. write every base word and every stamp word that it uses (unused stamp words
+   as zero),
+3. issue a flush, which clears the stamps-changed flag,
+4. issue a fallback build and wait for fallback-ready.
+
+To change stamps while steps continue, software writes the words and then
+flushes. Rebuilds are held off from the first write to the flush.
+
+Ring
+====
+
+A daisy-chained shift ring on ``ring_clk`` passes through the top's segment
+(64 bits) and then ``u_part0`` to ``u_part3`` (16 bits each). At a rising
+edge of ``ring_clk``:
+
+* with ``ring_capture`` high, every segment loads its status,
+* else with ``ring_update`` high, every segment applies its contents,
+* else every segment shifts by one bit toward ``ring_out``.
+
+Within a segment, bits enter at the most significant end and leave from bit 0.
+The ring order is ``ring_in``, top, ``u_part0``, ``u_part1``, ``u_part2``,
+``u_part3``, ``ring_out``. A command for the top segment needs only its upper
+43 bits, so software shifts 43 bits (command last) and then pulses
+``ring_update``. Reading status takes a capture and 128 shifts, and the first
+bit out is bit 0 of ``u_part3``.
+
+Configuration registers (the output shift) live in the core domain, so a ring
+reset alone never changes them, and nothing on ``ring_clk`` reaches the
+datapath directly.
+
+Mailbox
+-------
+
+The top segment is a mailbox for commands. On ``ring_update`` the ring side
+takes the command, address and data into holding flip-flops that have no reset
+and raises its request, but only if the mailbox is free (request low and the
+synchronized acknowledge low) and the ring side is not within three cycles of
+its own reset. An update while the mailbox is occupied is ignored: the held
+command is unchanged and the sticky update-dropped bit is set. A command code
+of 0 is not a command and is ignored without effect.
+
+The core side synchronizes the request with two flip-flops. When it sees the
+request high and its acknowledge low, it executes the command once (a stamp
+write waits while the engine reads the stamp SRAM, a fallback build is taken
+as pending) and raises its acknowledge. The ring side then drops its request,
+the core drops its acknowledge, and the mailbox is free again once the ring
+side sees the acknowledge low. Status reports mailbox busy (request or
+synchronized acknowledge high) separately from engine busy, and software must
+poll it before the next command.
+
+Resets and the mailbox
+----------------------
+
+Each side's handshake flip-flops are reset only by that side's own reset and
+change only on that side's clock.
+
+* A ring reset clears the request. The core sees the request fall two or three
+  cycles later. A command that the core had seen but not yet executed is then
+  cancelled and the command-dropped bit is set. A command whose request the
+  core had not yet seen is lost with no trace, which software knows from the
+  ring reset itself. A command that the core had executed is completed
+  normally: its acknowledge falls, and it is never repeated. After its reset,
+  the ring side waits three cycles before it accepts an update, so that its
+  synchronized acknowledge is true. An update in those cycles is ignored like
+  one to a busy mailbox, and mailbox busy reads 1.
+* A core reset clears the acknowledge. After the reset the core waits three
+  cycles for its synchronized request to settle. A request that is still high
+  then was raised before the reset, so the core acknowledges it without
+  executing it and sets the command-dropped bit, even if the command had
+  executed before the reset. The ring side then completes
+  the handshake normally. A command is therefore never repeated and never
+  invented, and neither side hangs.
+
+Both dropped bits are sticky and cleared by the clear-status command. Every
+command is also idempotent, so software can reissue a dropped one.
+
+Status crossings
+----------------
+
+Hit, miss and rebuild counts (16 bits each, wrapping) and each partition's
+saturation count cross into the ring domain as Gray-coded values through
+two-flop synchronizers. Each count changes at most once in eight ``clk``
+cycles, so a sample is always the old or the new value. Single status bits
+cross through two-flop synchronizers. A core reset takes every count to zero
+at once, which can change several bits together, so a capture within two
+``ring_clk`` cycles of a core reset may read any count.
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through one
+synchronizer per clock domain at the top. The partitions take the released
+resets as timed inputs, so all levels leave reset on the same edge. In scan
+mode each reset synchronizer passes its reset pin straight through, so
+shifting never pulses a reset, and the tester holds the resets inactive.
+
+========================  ===================================================
+Reset                     Effect
+========================  ===================================================
+core (``rst_n``) alone    Every core-domain register is cleared: steps in
+                          flight and buffered results are lost, ``ob_valid``
+                          and ``me_ready`` go low, the output shift returns to
+                          0, fallback-ready is cleared, stamps-changed is set,
+                          counters return to 0. The post-reset flush runs.
+                          The stamp SRAM and bank contents are undefined. The
+                          ring keeps shifting, and a pending mailbox command
+                          is acknowledged without effect.
+ring (``ring_rst_n``)     Every ring segment, the request and the ring-side
+alone                     synchronizers are cleared. Configuration,
+                          traffic, the cache and the core-domain status are
+                          unchanged. A command not yet executed is cancelled.
+========================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``me_ready`` is low during a core reset and until the flush after it has ended
+and the fallback is ready, and ``ring_update`` is ignored during a ring reset
+and for three cycles after it.
+
+Clocks, scan and modes
+======================
+
+============  ==========================================  ============
+Mode          Clocks                                      scan_en,
+                                                          scan_mode
+============  ==========================================  ============
+``func``      ``clk`` 115 MHz, ``ring_clk`` 25 MHz        0, 0
+``shift``     both at 25 MHz                              1, 1
+============  ==========================================  ============
+
+Every level has mux-D scan. Chains hold one clock each and are stitched by
+placement. At a partition chain 0 holds the ``clk`` flip-flops and chain 1 the
+``ring_clk`` flip-flops. At the top, chains 0 and 1 hold the top's ``clk``
+flip-flops, chains 2 to 5 pass to chain 0 of ``u_part0`` to ``u_part3``, and
+chain 6 runs through the top's ``ring_clk`` flip-flops and then chain 1 of
+every partition. Clock gates use the kit's gate with a test enable, driven by
+``scan_en``. A chain never ends on a synchronizer's first stage.
+
+``clk`` enters at the middle of the south edge and climbs the channel between
+``u_part2`` and ``u_part3`` to the middle of the band. The top's tree drives
+the four partition clock pins and the top's own flip-flops and three SRAMs.
+Insertion is at most 5.1 ns from the ``clk`` pin to every flip-flop and SRAM,
+split as at most 3.0 ns to a partition clock pin and 1.8 ns inside a
+partition, and skew is within 0.8 ns over all 19 SRAM clock pins and all
+flip-flops of both levels.
+
+Floorplan
+=========
+
+The die is a 1.6:1 rectangle, fixed at RTL freeze. The four partitions sit in
+a 2 x 2 array around a horizontal band through the middle of the die that
+holds the top's logic and its three SRAMs. The band runs from the west edge,
+where the model engine's pins are, to the east edge, where the output pins
+are, so the data flows west to east along it. Partitions face the band with
+their pin edge: ``u_part0`` north-west in R0, ``u_part1`` north-east in MY,
+``u_part2`` south-west in MX and ``u_part3`` south-east in R180. All partition
+pins lie in the half of that edge nearer the die's vertical centre line, so
+one pin assignment serves all four placements. The channels between the two
+north partitions and between the two south partitions are plain channels of at
+most 100 um.
+
+Inside a partition, the two banks of the far row sit flush with the far edge
+in R0 and the two banks of the near row in MX, so all four pin edges face a
+central lane band. A strip between the near row and the pin edge holds the
+port registers and the current stream register, and a channel between the two
+near-row banks carries the streamed column, the refill words and the results
+between that strip and the lanes (about 200 wires). The 256-bit vector never
+crosses that channel. Over SRAMs only Metal5 is free, and Metal5 runs
+horizontally, so every vertical route uses a channel.
+
+Routing uses Metal1 to Metal5 at both levels. A partition's grid is Metal5
+straps, which also reach the SRAMs' Metal4 supply pins, and TopMetal1 straps,
+which are its supply pins. The top's grid is TopMetal1 in the band and
+channels and TopMetal2 over the whole die. The top's SRAMs get a Metal5 macro
+grid. Static IR drop is 3% a rail over both levels, shared as 1.5% at the top
+and 1.5% in a partition.
+
+First sizes
+-----------
+
+=========================================  ================================
+Item                                       Estimate
+=========================================  ================================
+Partition SRAM area                        4 x 150,102 = 600,410 um2
+Partition cells (after scan and tree)      about 0.22 mm2
+Partition core at 54%                      about 1.52 mm2, 1,680 x 905 um
+Top SRAM area                              196,244 um2
+Die                                        about 3,500 x 2,190 um, band
+                                           about 330 um high
+=========================================  ================================
+
+Partition utilization is placed standard cells (fill and decap excluded) plus
+SRAMs over the partition core, measured on the routed partition, and must read
+54% within one point. The outline and the die are recomputed from the first
+full pass and fixed at RTL freeze.
+
+.. include:: budgets.rst
