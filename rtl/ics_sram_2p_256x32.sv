@@ -1,0 +1,54 @@
+// Two-port 256x32 SRAM macro wrapper, port A reads and port B writes
+module ics_sram_2p_256x32 (
+  input  logic        clk,
+  input  logic        read_select,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        write_select,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data
+);
+
+  // A read and a write of one address at the same edge is a port collision.
+  // The kit model returns the old word, but the macro does not promise it,
+  // so users must never read an address in the cycle it is written.
+  logic [31:0] unused_write_port_data;
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist macro (
+    .A_CLK(clk),
+    .A_MEN(read_select),
+    .A_WEN(1'b0),
+    .A_REN(read_select),
+    .A_ADDR(read_address),
+    .A_DIN(32'd0),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(write_select),
+    .B_WEN(write_select),
+    .B_REN(1'b0),
+    .B_ADDR(write_address),
+    .B_DIN(write_data),
+    .B_DLY(1'b1),
+    .B_DOUT(unused_write_port_data),
+    .B_BM({32{1'b1}}),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+endmodule
