@@ -61,12 +61,12 @@ Way w of the set hits when it is valid and its state equals S. At most one way
 can hit, because the protocol below never holds one state in both ways. The
 lookup result is then:
 
-========  =============  ========  ==============================
-Outcome   Slot           ob_hit    LRU bit of the set afterwards
-========  =============  ========  ==============================
-hit way w 2 x set + w    1         1 - w (the other way is next)
-miss      0              0         unchanged
-========  =============  ========  ==============================
+==========  =============  ========  ==============================
+Outcome     Slot           ob_hit    LRU bit of the set afterwards
+==========  =============  ========  ==============================
+hit way w   2 x set + w    1         1 - w (the other way is next)
+miss        0              0         unchanged
+==========  =============  ========  ==============================
 
 One LRU bit per set is kept in flip-flops. It names the way to replace next.
 Core reset and flush clear every LRU bit to 0.
@@ -525,5 +525,26 @@ Partition utilization is placed standard cells (fill and decap excluded) plus
 SRAMs over the partition core, measured on the routed partition, and must read
 54% within one point. The outline and the die are recomputed from the first
 full pass and fixed at RTL freeze.
+
+First synthesis and the lane count
+----------------------------------
+
+The first synthesis of the full RTL (Yosys with the flow's delay-mapped ABC
+script, slow corner, before scan and clock tree) gave these counts of logic
+cells, buffers and ties aside. The figures and the command are in the run
+record on the first synthesis.
+
+==============================  ===========  ==========  =====
+Level                           Logic cells  Flip-flops  SRAMs
+==============================  ===========  ==========  =====
+``solve_part``, 4 lanes         14,310       1,489       4
+``solve_part``, 8 lanes         26,923       2,037       4
+``atria_ics`` (partitions out)  14,093       3,261       3
+==============================  ===========  ==========  =====
+
+Four lanes come nearest to the planned 15,000 cells a partition, so
+``MAC_LANES`` stays at 4. Unique logic is then about 28,400 cells. The four
+lanes take 10,544 of the partition's cells, and the Gauss-Jordan engine 9,244
+of the top's.
 
 .. include:: budgets.rst

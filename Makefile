@@ -1,0 +1,180 @@
+# Atria-ICS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+PYTHON ?= python3
+OUT_ROOT ?= build
+CLOCK_PERIOD_PS := 8695
+
+export THREADS
+export FLOW_DIR := flow
+
+LEVELS := solve_part atria_ics
+STAGES := synth floorplan scan pdn place
+
+# Levels
+DESIGN_solve_part ?= designs/solve_part.json
+DESIGN_atria_ics ?= design.json
+BLACKBOXES_solve_part :=
+BLACKBOXES_atria_ics := solve_part
+
+# The top reads the partition's views from the partition's own placement
+VIEWS_solve_part :=
+PART_VIEWS := $(addprefix $(OUT_ROOT)/solve_part/solve_part,.lef _slow.lib _typ.lib _fast.lib)
+VIEWS_atria_ics := $(PART_VIEWS)
+VIEW_ENV_solve_part :=
+VIEW_ENV_atria_ics := PART_LEF=$(OUT_ROOT)/solve_part/solve_part.lef \
+	PART_LIB_SLOW=$(OUT_ROOT)/solve_part/solve_part_slow.lib \
+	PART_LIB_FAST=$(OUT_ROOT)/solve_part/solve_part_fast.lib
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+COMMON := flow/common.tcl
+
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# A stamp changes only when the content of its inputs does, so a stage is
+# redone after a real edit and never after a mere touch
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a tool with its log in the level's logs folder, and show the log's end if it fails
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(2:.log=)) $(LEVEL)"
+	@$(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed, see $(2)"; exit 1; }
+endef
+
+.PHONY: flow ci-flow check-flow-bad check-floorplan-bad FORCE
+flow: $(addprefix place-,$(LEVELS))
+FORCE:
+
+# Flow stages of each level
+
+define level_rules
+$(1)_OUT := $(OUT_ROOT)/$(1)
+$(1)_RTL = $$(call rtl_files,$$(DESIGN_$(1)))
+$(1)_ENV := LEVEL=$(1) OUT=$$($(1)_OUT) SDC=constraints/$(1).sdc SIGNOFF_MODE=func $$(VIEW_ENV_$(1))
+
+.PHONY: $(addsuffix -$(1),$(STAGES)) check-flow-$(1) check-floorplan-$(1)
+synth-$(1): $$($(1)_OUT)/synth.v
+floorplan-$(1): $$($(1)_OUT)/floorplan.odb
+scan-$(1): $$($(1)_OUT)/scan.odb
+pdn-$(1): $$($(1)_OUT)/pdn.odb
+place-$(1): $$($(1)_OUT)/place.odb $$($(1)_OUT)/place_timing.txt
+
+# Synthesis
+$$($(1)_OUT)/synth.sha: FORCE
+	@test -n "$$($(1)_RTL)" || { echo "no RTL file list in $$(DESIGN_$(1))"; exit 1; }
+	$$(call stamp,$$(DESIGN_$(1)) $$($(1)_RTL) flow/synth.tcl flow/abc_delay.script flow/synth_stats.py)
+$$($(1)_OUT)/synth.v: LEVEL := $(1)
+$$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.sha
+	$$(call logged,env $$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$(BLACKBOXES_$(1))" \
+		CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) yosys -c flow/synth.tcl,$$($(1)_OUT)/logs/synth.log)
+	$(PYTHON) flow/synth_stats.py $$($(1)_OUT)/synth.json $(1) $$($(1)_OUT)/synth_stats.txt
+
+# Floorplan: outline, banks or partitions, halos, pins
+$$($(1)_OUT)/floorplan.sha: FORCE $$(VIEWS_$(1))
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/floorplan_$(1).tcl $$(VIEWS_$(1)))
+$$($(1)_OUT)/floorplan.odb: LEVEL := $(1)
+$$($(1)_OUT)/floorplan.odb: $$($(1)_OUT)/synth.v $$($(1)_OUT)/floorplan.sha
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/floorplan_$(1).tcl,$$($(1)_OUT)/logs/floorplan.log)
+
+# Scan flops, before the power grid
+$$($(1)_OUT)/scan.sha: FORCE
+	$$(call stamp,$(COMMON) flow/scan.tcl)
+$$($(1)_OUT)/scan.odb: LEVEL := $(1)
+$$($(1)_OUT)/scan.odb: $$($(1)_OUT)/floorplan.odb $$($(1)_OUT)/scan.sha
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/scan.tcl,$$($(1)_OUT)/logs/scan.log)
+
+# Power grid
+$$($(1)_OUT)/pdn.sha: FORCE
+	$$(call stamp,$(COMMON) flow/pdn_$(1).tcl)
+$$($(1)_OUT)/pdn.odb: LEVEL := $(1)
+$$($(1)_OUT)/pdn.odb: $$($(1)_OUT)/scan.odb $$($(1)_OUT)/pdn.sha
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/pdn_$(1).tcl,$$($(1)_OUT)/logs/pdn.log)
+
+# Placement, scan stitching and repair
+$$($(1)_OUT)/place.sha: FORCE
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/place.tcl flow/scan_stitch.tcl constraints/$(1).sdc)
+$$($(1)_OUT)/place.odb: LEVEL := $(1)
+$$($(1)_OUT)/place.odb: $$($(1)_OUT)/pdn.odb $$($(1)_OUT)/place.sha
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/place.tcl,$$($(1)_OUT)/logs/place.log)
+
+# Setup at slow and hold at fast in both modes
+$$($(1)_OUT)/place_timing.txt: LEVEL := $(1)
+$$($(1)_OUT)/place_timing.txt: $$($(1)_OUT)/place.odb flow/report_timing.tcl constraints/$(1).sdc
+	@rm -f $$@
+	$$(call logged,env $$($(1)_ENV) STAGE_DB=$$< REPORT=$$@ SIGNOFF_MODE=func $(OPENROAD) flow/report_timing.tcl,$$($(1)_OUT)/logs/timing_func.log)
+	$$(call logged,env $$($(1)_ENV) STAGE_DB=$$< REPORT=$$@ SIGNOFF_MODE=shift $(OPENROAD) flow/report_timing.tcl,$$($(1)_OUT)/logs/timing_shift.log)
+	@grep '^mode' $$@
+
+# Flow checks on the placed database in both modes, and endpoints that
+# neither mode constrains
+check-flow-$(1): LEVEL := $(1)
+check-flow-$(1): $$($(1)_OUT)/place.odb
+	$$(call logged,env $$($(1)_ENV) STAGE_DB=$$< SIGNOFF_MODE=func UNTIMED=$$($(1)_OUT)/logs/untimed_func.txt \
+		$(OPENROAD) flow/check_flow.tcl,$$($(1)_OUT)/logs/check_func.log)
+	$$(call logged,env $$($(1)_ENV) STAGE_DB=$$< SIGNOFF_MODE=shift UNTIMED=$$($(1)_OUT)/logs/untimed_shift.txt \
+		$(OPENROAD) flow/check_flow.tcl,$$($(1)_OUT)/logs/check_shift.log)
+	@grep -h "^CHECK" $$($(1)_OUT)/logs/check_func.log $$($(1)_OUT)/logs/check_shift.log
+	@comm -12 <(sort -u $$($(1)_OUT)/logs/untimed_func.txt) <(sort -u $$($(1)_OUT)/logs/untimed_shift.txt) \
+		> $$($(1)_OUT)/logs/untimed.txt
+	@if [ -s $$($(1)_OUT)/logs/untimed.txt ]; then \
+		echo "CHECK FAIL $$$$(wc -l < $$($(1)_OUT)/logs/untimed.txt) endpoints are unconstrained in both modes:"; \
+		head -20 $$($(1)_OUT)/logs/untimed.txt; exit 1; \
+	else \
+		echo "CHECK PASS: every endpoint is constrained in some mode"; \
+	fi
+
+# Floorplan and scan targets
+check-floorplan-$(1): $$($(1)_OUT)/place.odb
+	openroad -python -exit -threads $(THREADS) scripts/check_floorplan.py --level $(1) --db $$< --settings flow/settings_$(1).tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top, one corner a session
+$(PART_VIEWS): LEVEL := solve_part
+$(PART_VIEWS) &: $(OUT_ROOT)/solve_part/place.odb flow/views.tcl
+	$(call logged,env $(solve_part_ENV) CORNER=slow $(OPENROAD) flow/views.tcl,$(OUT_ROOT)/solve_part/logs/views_slow.log)
+	$(call logged,env $(solve_part_ENV) CORNER=typ $(OPENROAD) flow/views.tcl,$(OUT_ROOT)/solve_part/logs/views_typ.log)
+	$(call logged,env $(solve_part_ENV) CORNER=fast $(OPENROAD) flow/views.tcl,$(OUT_ROOT)/solve_part/logs/views_fast.log)
+
+# CI: the partition through placement with its flow and floorplan checks,
+# and each check once on its bad input
+ci-flow: place-solve_part check-flow-solve_part check-floorplan-solve_part check-flow-bad check-floorplan-bad
+
+# The flow checks must fail on a known bad database and SDC, for each planted fault
+BAD_FLOW := $(OUT_ROOT)/solve_part/logs/flow_bad
+check-flow-bad: $(OUT_ROOT)/solve_part/place.odb
+	@mkdir -p $(OUT_ROOT)/solve_part/logs
+	@STAGE_DB=$< BAD_DB=$(OUT_ROOT)/solve_part/flow_bad.odb $(OPENROAD) tests/cases/flow_bad/damage.tcl > $(BAD_FLOW)_damage.log 2>&1
+	@if env $(solve_part_ENV) STAGE_DB=$(OUT_ROOT)/solve_part/flow_bad.odb SDC=tests/cases/flow_bad/constraints.sdc UNTIMED=$(BAD_FLOW)_untimed.txt \
+		$(OPENROAD) flow/check_flow.tcl > $(BAD_FLOW).log 2>&1; then \
+		cat $(BAD_FLOW).log; echo "check_flow passed a bad database"; exit 1; \
+	fi
+	@for fault in "while reading the SDC" "off the" "overlap" "not on a supply net"; do \
+		grep -q "^CHECK FAIL.*$$fault" $(BAD_FLOW).log || { echo "check_flow missed: $$fault"; exit 1; }; \
+	done
+	@test -s $(BAD_FLOW)_untimed.txt || { echo "check_flow listed no unconstrained endpoint"; exit 1; }
+	@echo "check_flow failed the bad database on every planted fault, see $(BAD_FLOW).log"
+
+# The floorplan check must fail on a known bad input, for each planted fault
+BAD_FLOORPLAN_LOG := $(OUT_ROOT)/solve_part/logs/check_floorplan_bad.log
+check-floorplan-bad:
+	@mkdir -p $(dir $(BAD_FLOORPLAN_LOG))
+	@if openroad -python -exit -threads $(THREADS) scripts/check_floorplan.py --level solve_part \
+		--def tests/cases/floorplan_bad/solve_part.def \
+		--settings tests/cases/floorplan_bad/settings.tcl > $(BAD_FLOORPLAN_LOG) 2>&1; then \
+		cat $(BAD_FLOORPLAN_LOG); echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@for kind in utilization halo pins orientation scan layers; do \
+		grep -q "^FAIL $$kind:" $(BAD_FLOORPLAN_LOG) || { echo "check_floorplan missed the bad $$kind"; exit 1; }; \
+	done
+	@! grep -q "^FAIL read:" $(BAD_FLOORPLAN_LOG) || { echo "check_floorplan could not read the bad floorplan"; exit 1; }
+	@echo "check_floorplan failed the bad floorplan on every planted fault, see $(BAD_FLOORPLAN_LOG)"

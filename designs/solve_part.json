@@ -1,0 +1,91 @@
+{
+  "top": "solve_part",
+  "files": [
+    "rtl/ics_pkg.sv",
+    "rtl/ics_sync.sv",
+    "rtl/ics_clock_gate.sv",
+    "rtl/ics_sram_512x64.sv",
+    "rtl/part_port.sv",
+    "rtl/part_bank.sv",
+    "rtl/part_lane.sv",
+    "rtl/part_round.sv",
+    "rtl/part_ring.sv",
+    "rtl/solve_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "atria_tb",
+    "files": [
+      "rtl/atria_ics.sv",
+      "rtl/gj_datapath.sv",
+      "rtl/gj_engine.sv",
+      "rtl/gj_reciprocal.sv",
+      "rtl/ics_collect.sv",
+      "rtl/ics_dispatch.sv",
+      "rtl/ics_input.sv",
+      "rtl/ics_lookup.sv",
+      "rtl/ics_mailbox.sv",
+      "rtl/ics_reset_sync.sv",
+      "rtl/ics_ring_top.sv",
+      "rtl/ics_sram_256x32.sv",
+      "rtl/ics_sram_2p_256x32.sv",
+      "rtl/ics_sram_64x64.sv",
+      "tb/atria_tb_pkg.sv",
+      "tb/atria_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part0",
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/atria_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/solve_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "utilisation_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

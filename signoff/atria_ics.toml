@@ -1,0 +1,66 @@
+# Atria-ICS top level
+include = "signoff/atria_ics.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+part_views = "build/solve_part/final"
+
+[files]
+synth = "build/atria_ics/synth.v"
+odb = "build/atria_ics/final.odb"
+gds = "build/atria_ics/final.gds"
+
+# Model engine and output block in scan shift, at the same budgets as in func
+[[timing.port]]
+name = "me_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "ob_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.3]
+
+# Scan ports at half of their chain clock's period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atria_ics.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atria_ics.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Hardened partition
+[[macro]]
+name = "solve_part"
+lef = "$part_views/solve_part.lef"
+gds = "$part_views/solve_part.gds"
+lib = { slow = "$part_views/solve_part_slow.lib", typical = "$part_views/solve_part_typ.lib", fast = "$part_views/solve_part_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and the chains are stitched by placement"
