@@ -160,6 +160,7 @@ Flush during a fallback build                  Both complete.
 Fallback build during a miss rebuild           Pending until the rebuild ends, which then
                                                validates normally.
 Second fallback build while one is pending     No further effect.
+Fallback build command while one runs          A second build follows the running one.
 Miss and fallback build command in one cycle   The fallback build wins. The miss is solved
 with the engine idle                           from slot 0 and starts nothing.
 Flush in the cycle of a validating tag write   The write lands and the flush then clears

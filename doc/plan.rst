@@ -279,15 +279,26 @@ reading a half-written slot.
    cycles in all.
 5. Convert each entry to a coefficient and send 64 refill words, 16 to each
    partition, at most one word every two cycles to any one partition.
-6. When the last word has been written into every partition's bank, write the
-   way valid with tag S and point the set's LRU bit at the other way. The
-   rebuild counter increments.
+6. When every refill word has been written into its bank in every
+   partition, write the way valid with tag S and point the set's LRU bit at
+   the other way. The rebuild counter increments.
 
-The compare stage also takes the engine's validating tag write into account
-when that write lands between the lookup's tag read and its compare, so such
-a lookup sees the new way. A lookup that still misses around the validating
-write starts nothing, because S equals the engine's latest rebuild state. No
-state is therefore ever held in both ways of a set.
+The compare stage also takes an engine tag write to the same set into
+account when that write lands after the lookup's tag read and no later than
+the edge that loads its raw ways. The written way replaces the one read, so
+such a lookup sees the new way. A validating write one edge later is not
+seen, and the lookup misses. It starts nothing, because S equals the engine's
+latest rebuild state. Both rules are needed: the bypass alone only turns a
+miss into a hit, and no state is ever held in both ways of a set only because
+of the latest-state rule. When a hit and a validation change the LRU bit of
+one set at the same edge, the validation wins, so a freshly built way is not
+the next victim.
+
+The guard runs after every invalidating write, even when the way was already
+invalid. At the planned timing it never holds a refill back, since the
+invalidating write lands before any later step's tag read and every earlier
+solve has made its last bank read by then. It is kept so that a shorter build
+stays safe.
 
 A lookup that read the old tag of the victim way before step 2 hits the old
 inverse, which is intact until the guard has run out. Every rebuild, from the
@@ -299,10 +310,12 @@ Flush
 
 A flush (ring command, and always after a core reset) writes every tag word
 invalid, clears every LRU bit and the engine's latest rebuild state, and
-cancels a miss rebuild in progress, which then never validates its tag. It
-holds ``me_ready`` low while it runs (64 tag writes and a few cycles). A flush
-command also clears the stamps-changed flag. The flush after a core reset does
-not.
+cancels a miss rebuild in progress, which then never validates its tag (a
+validating write still waiting for the tag port is withdrawn). It starts once
+the lookup pipeline and the miss pulse are empty, and holds ``me_ready`` low
+while it runs (64 tag writes and a few cycles). A flush command during a flush
+restarts it at set 0. A flush command also clears the stamps-changed flag. The
+flush after a core reset does not.
 
 Fallback build
 --------------
@@ -312,17 +325,21 @@ pending while the engine finishes a miss rebuild, and no new rebuild starts
 while it is pending. Once the engine is idle, ``me_ready`` is driven low, the
 solves in flight drain (the last one has returned its result to the top), and
 the build starts. The core-domain fallback-ready flag is cleared by a core
-reset and by the start of a fallback build, and set once the last refill word
-of slot 0 has been written. ``me_ready`` stays low while the flag is clear, so
+reset and by the start of a fallback build, and set once every refill word of
+slot 0 has been written in every partition. ``me_ready`` stays low while the flag is clear, so
 a step is never solved from a random or half-written slot 0. A fallback build
 completes in bounded time under any legal traffic, because the input stops
-first. A flush does not cancel a fallback build.
+first. A flush does not cancel a fallback build. A fallback build command
+while one is pending has no further effect, and one while a build runs makes
+a second build follow it, so a base matrix changed in the meantime always
+reaches slot 0.
 
 Stamps-changed flag
 -------------------
 
 The core-domain stamps-changed flag is set by core reset and by every stamp
-write, and cleared by the flush command. While it is set no miss rebuild
+write, and cleared by the flush command. Stamp writes wait while the engine
+reads the stamp SRAM, in a miss rebuild or a fallback build. While it is set no miss rebuild
 starts, so no inverse is built from a half-updated matrix. Misses are then
 solved from slot 0.
 

@@ -360,7 +360,7 @@ module gj_engine (
         latest_valid <= 1'b0;
       end
 
-      if (fallback_request & ~fallback_pending & ~fallback_build) begin
+      if (fallback_request & ~fallback_pending) begin
         fallback_pending <= 1'b1;
       end
 

@@ -1,0 +1,48 @@
+# Verification and CI targets, included from the Makefile
+
+SIGNOFF := signoff run -j $(THREADS)
+CI_OUT := $(OUT_ROOT)/ci
+
+.PHONY: ci ci-signoff ci-signoff-part ci-early ci-early-solve_part ci-early-atria_ics bench lanes model model-test lint
+
+# The test command: bench, mutants and lock at both levels, model tests,
+# the partition through placement with its checks, early constraint checks
+ci: ci-signoff ci-signoff-part model-test lint ci-flow ci-early lanes
+	@echo "CI PASS"
+
+ci-signoff:
+	$(SIGNOFF) signoff/atria_ics.toml --only lock,design,bench,mutants --out $(CI_OUT)/atria_ics
+
+ci-signoff-part:
+	$(SIGNOFF) signoff/solve_part.toml --only lock,design,bench --out $(CI_OUT)/solve_part
+
+bench:
+	$(SIGNOFF) signoff/atria_ics.toml --only design,bench --out $(OUT_ROOT)/bench
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+lint:
+	verilator --lint-only -Wall +define+FUNCTIONAL flow/lint.vlt $(call rtl_files,design.json) \
+		tb/models/sg13g2_slgcp_1.v $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+		RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+		RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+		--top-module atria_ics
+
+# Early constraint checks: the placed partition, and the top's netlist with
+# the placed partition's views
+ci-early: ci-early-solve_part ci-early-atria_ics
+
+ci-early-solve_part: $(OUT_ROOT)/solve_part/place.odb
+	$(SIGNOFF) signoff/solve_part.toml --early $< --out $(CI_OUT)/early-solve_part
+
+ci-early-atria_ics: $(OUT_ROOT)/atria_ics/synth.v $(PART_VIEWS)
+	$(SIGNOFF) signoff/atria_ics.toml --early $< -D part_views=$(OUT_ROOT)/solve_part --out $(CI_OUT)/early-atria_ics
+
+# The workload at two and eight lanes, held to the throughput and latency goals
+lanes:
+	$(PYTHON) tb/run_lanes.py
+
+# Murphi models of the cache protocol, outside CI
+model:
+	bash model/run_models.sh

@@ -1,0 +1,84 @@
+"""Small PNG of a level's database: die, macros, cells, buffers and fill.
+
+Run as: openroad -python -exit scripts/layout_picture.py --db X.odb --png X.png
+"""
+import argparse
+import struct
+import zlib
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--db", required=True)
+parser.add_argument("--png", required=True)
+parser.add_argument("--width", type=int, default=800)
+args = parser.parse_args()
+
+database = odb.dbDatabase.create()
+odb.read_db(database, args.db)
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = args.width / die.dx()
+width = args.width
+height = max(1, int(die.dy() * scale))
+pixels = [bytearray(b"\xff\xff\xff" * width) for _ in range(height)]
+
+colors = {
+    "macro": (64, 96, 192),
+    "cell": (224, 128, 48),
+    "buffer": (64, 160, 64),
+    "fill": (225, 225, 225),
+}
+
+
+def paint(box, color):
+    left = int((box.xMin() - die.xMin()) * scale)
+    right = max(left + 1, int((box.xMax() - die.xMin()) * scale))
+    top = int((die.yMax() - box.yMax()) * scale)
+    bottom = max(top + 1, int((die.yMax() - box.yMin()) * scale))
+    for row in range(max(0, top), min(height, bottom)):
+        line = pixels[row]
+        for column in range(max(0, left), min(width, right)):
+            line[3 * column:3 * column + 3] = bytes(color)
+
+
+def kind_of(instance):
+    master = instance.getMaster()
+    name = master.getName()
+    if master.isBlock():
+        return "macro"
+    if master.isFiller() or name.startswith(("sg13g2_fill", "sg13g2_decap")):
+        return "fill"
+    if name.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dly")):
+        return "buffer"
+    return "cell"
+
+
+# Fill first, so that logic is drawn over it
+for order in ("fill", "cell", "buffer", "macro"):
+    for instance in block.getInsts():
+        if instance.isPlaced() and kind_of(instance) == order:
+            box = instance.getBBox()
+            paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), colors[order])
+
+# Die frame
+for row in (0, height - 1):
+    pixels[row][:] = b"\x40\x40\x40" * width
+for line in pixels:
+    line[0:3] = b"\x40\x40\x40"
+    line[-3:] = b"\x40\x40\x40"
+
+raw = b"".join(b"\x00" + bytes(line) for line in pixels)
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+with open(args.png, "wb") as file:
+    file.write(b"\x89PNG\r\n\x1a\n")
+    file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    file.write(chunk(b"IEND", b""))
+print(f"wrote {args.png} {width} x {height}")
