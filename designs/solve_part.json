@@ -13,6 +13,9 @@
     "rtl/solve_part.sv"
   ],
   "inc": [],
+  "defines": [
+    "FUNCTIONAL"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -54,18 +57,36 @@
       "rtl/ics_sram_256x32.sv",
       "rtl/ics_sram_2p_256x32.sv",
       "rtl/ics_sram_64x64.sv",
+      "tb/models/sg13g2_slgcp_1.v",
       "tb/atria_tb_pkg.sv",
       "tb/atria_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/config_words.hex",
+      "tests/cases/changed_word.hex",
+      "tests/cases/changed_base.hex",
+      "tests/cases/table_states.hex",
+      "tests/cases/coefficients.hex",
+      "tests/cases/currents.hex",
+      "tests/cases/solve_checks.hex"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=back_to_back +ring_ns=20",
+      "+test=miss_hit_lru +ring_ns=20",
+      "+test=backpressure +ring_ns=20",
+      "+test=core_reset +ring_ns=20",
+      "+test=ring_reset +ring_ns=20",
+      "+test=mailbox_reset +ring_ns=20",
+      "+test=update_traffic +ring_ns=20",
+      "+test=flush_stamps +ring_ns=20",
+      "+test=validate_race +ring_ns=20",
+      "+test=mixed_random +ring_ns=20 +seed=3",
+      "+test=extremes +ring_ns=20"
     ]
   },
   "spec": "doc/plan.rst",

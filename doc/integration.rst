@@ -1,0 +1,93 @@
+=================
+Integration notes
+=================
+
+Atria-ICS is delivered as one hardened block, ``atria_ics``, with its four
+``solve_part`` partitions already placed inside it. This page is for the
+engineer who places it in the chip: what it needs around it, what it hands
+over and what software must do after a reset. The ports are listed in the
+Atria-ICS interface, and the behaviour in the Atria-ICS specification and
+plan.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``. Nothing in that folder is committed.
+
+===========================  ================================================
+View                         Content
+===========================  ================================================
+``atria_ics.gds``            assembled layout, partitions and SRAMs merged
+``atria_ics.lef``            abstract: outline, pins, obstructions up to
+                             Metal5, supply pins on TopMetal2
+``atria_ics_<corner>.lib``   timing views at slow, typical and fast, each
+                             written with one corner loaded
+``atria_ics.v``              final netlist, partitions as instances of
+                             ``solve_part``
+``solve_part.*``             the partition's GDS, LEF, Liberty and netlist
+``<level>_<corner>.spef``    extracted parasitics of each level
+``atria_ics_<mode>.sdc``     constraints of each mode as written for sign-off
+``pins.csv``                 the pin assignment of both levels
+===========================  ================================================
+
+Clocks and resets
+=================
+
+``clk`` runs at up to 115 MHz and ``ring_clk`` at up to 25 MHz, unrelated to
+each other. The block builds its own trees from the ``clk`` and ``ring_clk``
+pins on the south edge. The chip's tree should deliver ``clk`` to the pin
+with at most 5.1 ns less insertion than its neighbours, because the block's
+own insertion from that pin to every flip-flop and SRAM is budgeted at
+5.1 ns with 0.8 ns of skew.
+
+Both resets are active low and may be asserted at any time without a clock.
+Each is released inside the block through a two-flop synchronizer on its own
+clock. A core reset leaves the stamp SRAM contents undefined, so software
+must run the start-up sequence below after each one. A ring reset alone
+changes no configuration and does not disturb traffic.
+
+Port timing
+===========
+
+Budgets count from the mean clock arrival at the registers inside the block.
+Inputs from the model engine (``me_*``) and ``ob_ready`` may arrive up to
+3.5 ns after the clock edge, and outputs are valid 4.3 ns after it. Ring
+ports have 20 ns either way. Every port is driven by a buffer inside the
+block, and the views assume a drive of ``sg13g2_buf_4`` and a load of 20 fF.
+
+Floorplan and power
+===================
+
+The model engine's pins are on the west edge within the middle band, the
+output block's pins on the east edge within the band, and the clock, resets,
+ring and scan pins on the south edge. Signals use Metal1 to Metal5. Supplies
+``VDD`` and ``VSS`` are TopMetal2 straps over the whole block, to be joined
+by the chip's grid. The static IR drop budget of the block is 1.5% of the
+supply a rail at the top plus 1.5% inside a partition.
+
+Software start-up
+=================
+
+After every core reset, software must:
+
+1. poll the ring status until ``flush running`` is clear,
+2. write all 136 base words and every stamp word (unused ones as zero),
+3. issue a flush, which clears ``stamps changed``,
+4. set the output shift,
+5. issue a fallback build and poll until ``fallback ready`` is set.
+
+``me_ready`` stays low until step 5 has finished. Before each command,
+software polls ``mailbox busy``. To change the stamps while steps continue,
+software writes the words and then flushes. Rebuilds are held off between
+the first write and the flush, and misses are solved from slot 0 meanwhile.
+
+Test
+====
+
+In scan shift (``scan_en`` and ``scan_mode`` high, both clocks at 25 MHz) the
+block has seven chains. Chains 0 and 1 hold the top's ``clk`` flip-flops,
+chains 2 to 5 the ``clk`` flip-flops of ``u_part0`` to ``u_part3``, and chain
+6 every ``ring_clk`` flip-flop. The resets must be held inactive during
+shift, since the reset synchronizers pass their pins straight through in scan
+mode. The SRAMs have no BIST connection: their BIST inputs are tied off.

@@ -1,0 +1,77 @@
+// Constants of the top-level testbench
+package atria_tb_pkg;
+
+  // Sizes from the specification, with the lane count taken from the design
+  localparam int LANES = ics_pkg::MAC_LANES;
+  localparam int SOLVE_CYCLES = 64 / LANES;
+  localparam int OUT_DEPTH = (LANES == 8) ? 3 : 2;
+  localparam int LATENCY_LIMIT = 14 + 64 / LANES;
+  localparam int REBUILD_BOUND = 8000;
+
+  // A Gauss-Jordan pass needs 16 x 15 x 16 multiply-subtracts at one per
+  // cycle, so no rebuild can end sooner than this.
+  localparam int REBUILD_FLOOR = 3000;
+
+  // Vector files
+  localparam int CONFIG_WORDS = 232;
+  localparam int TABLES = 24;
+  localparam int CURRENTS = 56;
+  localparam int SOLVE_CHECKS = 96;
+  localparam int BASE_CHANGES = 16;
+
+  // Tables in the order of model/gen_vectors.py
+  localparam int T_ZERO = 0;
+  localparam int T_A = 1;
+  localparam int T_B = 2;
+  localparam int T_C = 3;
+  localparam int T_D = 4;
+  localparam int T_X1 = 5;
+  localparam int T_X2 = 6;
+  localparam int T_X3 = 7;
+  localparam int T_Z1 = 8;
+  localparam int T_Z2 = 9;
+  localparam int T_PROBE = 10;
+  localparam int T_PARTNER = 11;
+  localparam int T_OLD_STAMPS = 12;
+  localparam int T_NEW_STAMPS = 13;
+  localparam int T_BUILD_SAT = 14;
+  localparam int T_COEF_SAT = 15;
+  localparam int T_PIVOT_FAULT = 16;
+  localparam int T_RANDOM0 = 17;
+  localparam int RANDOM_TABLES = 6;
+  localparam int T_ZERO_BASE = 23;
+
+  // Currents with a known use
+  localparam int I_MAX = 48;
+  localparam int I_MIN = 49;
+  localparam int I_ALTERNATE = 50;
+  localparam int I_ZERO = 51;
+
+  // Mailbox commands
+  localparam logic [2:0] CMD_STAMP = 3'd1;
+  localparam logic [2:0] CMD_SHIFT = 3'd2;
+  localparam logic [2:0] CMD_FLUSH = 3'd3;
+  localparam logic [2:0] CMD_FALLBACK = 3'd4;
+  localparam logic [2:0] CMD_CLEAR = 3'd5;
+
+  // Top segment status bits
+  localparam int ST_ENGINE_BUSY = 48;
+  localparam int ST_MAILBOX_BUSY = 49;
+  localparam int ST_FALLBACK_READY = 50;
+  localparam int ST_FLUSH_RUNNING = 51;
+  localparam int ST_STAMPS_CHANGED = 52;
+  localparam int ST_FALLBACK_PENDING = 53;
+  localparam int ST_COMMAND_DROPPED = 54;
+  localparam int ST_UPDATE_DROPPED = 55;
+  localparam int ST_PIVOT_FAULT = 56;
+
+  // Expected lookup outcome
+  localparam int MISS = 0;
+  localparam int HIT = 1;
+  localparam int EITHER = 2;
+
+  function automatic logic [5:0] hash_set(logic [23:0] state);
+    return state[5:0] ^ state[11:6] ^ state[17:12] ^ state[23:18];
+  endfunction
+
+endpackage
