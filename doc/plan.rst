@@ -302,8 +302,9 @@ stays safe.
 
 A lookup that read the old tag of the victim way before step 2 hits the old
 inverse, which is intact until the guard has run out. Every rebuild, from the
-miss to the first step that can hit, takes at most 8,000 cycles when no flush,
-fallback build or stamp write intervenes.
+miss to the first step that can hit, takes at least 3,000 and at most 8,000
+cycles when no flush, fallback build or stamp write intervenes. The rebuild
+count in the ring status counts validated miss rebuilds, not fallback builds.
 
 Flush
 -----
@@ -329,7 +330,8 @@ reset and by the start of a fallback build, and set once every refill word of
 slot 0 has been written in every partition. ``me_ready`` stays low while the flag is clear, so
 a step is never solved from a random or half-written slot 0. A fallback build
 completes in bounded time under any legal traffic, because the input stops
-first. A flush does not cancel a fallback build. A fallback build command
+first: at most 16,000 cycles from the command, which covers a miss rebuild
+that was running when it came. A flush does not cancel a fallback build. A fallback build command
 while one is pending has no further effect, and one while a build runs makes
 a second build follow it, so a base matrix changed in the meantime always
 reaches slot 0.
