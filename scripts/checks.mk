@@ -1,0 +1,177 @@
+# Project checks beside signoff: flat timing, clock tree, scan shift and
+# reset X check, each with a run on a known bad input
+
+CHECKS_OUT = $(OUT_ROOT)/checks
+CHECK_STA = sta -no_init -exit -threads $(THREADS)
+CHECK_CORNERS := slow typ fast
+
+# Inputs from the flow. With DRY_RUN=1 the checks read netlists written from
+# the placed databases (or those of CHECK_DRY_STAGE), with estimated
+# parasitics, until final views exist.
+CHECK_DRY_STAGE ?= place
+CHECK_VIEWS = $(CHECKS_OUT)/dry_run
+ifeq ($(DRY_RUN),1)
+CHECK_TOP_NETLIST ?= $(CHECK_VIEWS)/atria_ics.v
+CHECK_PART_NETLIST ?= $(CHECK_VIEWS)/solve_part.v
+check_top_spef = $(CHECK_VIEWS)/atria_ics_$(1).spef
+check_part_spef = $(CHECK_VIEWS)/solve_part_$(1).spef
+CHECK_LABEL ?= dry run on $(CHECK_DRY_STAGE).odb
+CHECK_INPUTS := check-dry-run-views
+else
+CHECK_TOP_NETLIST ?= $(OUT_ROOT)/atria_ics/final.v
+CHECK_PART_NETLIST ?= $(OUT_ROOT)/solve_part/final.v
+check_top_spef = $(OUT_ROOT)/atria_ics/$(1).spef
+check_part_spef = $(OUT_ROOT)/solve_part/$(1).spef
+CHECK_LABEL ?=
+CHECK_INPUTS :=
+endif
+CHECK_TOP_LOG ?= $(OUT_ROOT)/atria_ics/logs/place.log
+CHECK_PART_LOG ?= $(OUT_ROOT)/solve_part/logs/place.log
+CHECK_CLOCK_TREE ?= built
+
+CHECK_SPEF_ENV = TOP_SPEF_SLOW=$(call check_top_spef,slow) PART_SPEF_SLOW=$(call check_part_spef,slow) \
+	TOP_SPEF_TYP=$(call check_top_spef,typ) PART_SPEF_TYP=$(call check_part_spef,typ) \
+	TOP_SPEF_FAST=$(call check_top_spef,fast) PART_SPEF_FAST=$(call check_part_spef,fast)
+
+.PHONY: signoff-scripts signoff-scripts-bad check-dry-run-views \
+	flat-timing flat-timing-bad clock-report clock-report-bad scan-sim scan-sim-bad xcheck xcheck-bad
+
+# Every check runs even when one before it fails
+signoff-scripts:
+	@status=0; \
+	for check in flat-timing clock-report scan-sim xcheck; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff-scripts-bad:
+	@status=0; \
+	for check in flat-timing-bad clock-report-bad scan-sim-bad xcheck-bad; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Netlists and estimated parasitics of both levels, with the placed
+# partition's views at the top. This reads the databases as they stand and
+# never starts the flow.
+check-dry-run-views:
+	@mkdir -p $(CHECK_VIEWS)
+	@env LEVEL=solve_part STAGE_DB=$(OUT_ROOT)/solve_part/$(CHECK_DRY_STAGE).odb CORNER="$(CHECK_CORNERS)" \
+		VIEWS_OUT=$(CHECK_VIEWS)/solve_part \
+		$(OPENROAD) scripts/dry_run_views.tcl > $(CHECK_VIEWS)/solve_part.log 2>&1 \
+		|| { tail -20 $(CHECK_VIEWS)/solve_part.log; exit 1; }
+	@env LEVEL=atria_ics STAGE_DB=$(OUT_ROOT)/atria_ics/$(CHECK_DRY_STAGE).odb CORNER="$(CHECK_CORNERS)" \
+		VIEWS_OUT=$(CHECK_VIEWS)/atria_ics PART_LEF=$(OUT_ROOT)/solve_part/solve_part.lef \
+		PART_LIB_SLOW=$(OUT_ROOT)/solve_part/solve_part_slow.lib \
+		PART_LIB_TYP=$(OUT_ROOT)/solve_part/solve_part_typ.lib \
+		PART_LIB_FAST=$(OUT_ROOT)/solve_part/solve_part_fast.lib \
+		$(OPENROAD) scripts/dry_run_views.tcl > $(CHECK_VIEWS)/atria_ics.log 2>&1 \
+		|| { tail -20 $(CHECK_VIEWS)/atria_ics.log; exit 1; }
+	@echo "views of both levels from $(CHECK_DRY_STAGE).odb in $(CHECK_VIEWS)"
+
+# Flat timing: one sta session for each mode and corner, then the summary.
+# Arguments: output folder, extra environment, partition SPEF of a corner.
+define check_flat_timing
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@for session in func:slow func:fast shift:slow shift:fast; do \
+		mode=$${session%:*}; corner=$${session#*:}; \
+		env MODE=$$mode CORNER=$$corner CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+			TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
+			TOP_SPEF=$(call check_top_spef,$$corner) PART_SPEF=$(3) \
+			SUMMARY=$(1)/$${mode}_$$corner.txt PATHS=$(1)/$${mode}_$${corner}_paths.rpt $(2) \
+			$(CHECK_STA) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
+			|| echo "sta stopped in $$mode at $$corner, see $(1)/$${mode}_$$corner.log"; \
+	done
+endef
+
+flat-timing: $(CHECK_INPUTS)
+	$(call check_flat_timing,$(CHECKS_OUT)/flat_timing,,$(call check_part_spef,$$corner))
+	@$(PYTHON) scripts/flat_timing.py $(CHECKS_OUT)/flat_timing --label "$(CHECK_LABEL)"
+
+# The bad input drops every hundredth net from the partition's parasitics and
+# raises the setup uncertainty of clk past its period
+FLAT_BAD = $(CHECKS_OUT)/flat_timing_bad
+flat-timing-bad: $(CHECK_INPUTS)
+	@mkdir -p $(FLAT_BAD)/spef
+	@for corner in slow fast; do \
+		awk -f tests/cases/flat_timing_bad/drop_nets.awk $(call check_part_spef,$$corner) \
+			> $(FLAT_BAD)/spef/solve_part_$$corner.spef || exit 1; \
+	done
+	$(call check_flat_timing,$(FLAT_BAD)/run,SDC=tests/cases/flat_timing_bad/atria_ics.sdc,$(FLAT_BAD)/spef/solve_part_$$corner.spef)
+	@if $(PYTHON) scripts/flat_timing.py $(FLAT_BAD)/run --label "bad input" > $(FLAT_BAD)/result.txt; then \
+		cat $(FLAT_BAD)/result.txt; echo "flat timing passed a bad input"; exit 1; \
+	fi
+	@tail -1 $(FLAT_BAD)/result.txt
+	@for fault in "drivers without parasitics" "func setup at slow: WNS -"; do \
+		grep -q "$$fault" $(FLAT_BAD)/result.txt || { echo "flat timing missed: $$fault"; exit 1; }; \
+	done
+	@echo "flat timing failed the bad input on both planted faults, see $(FLAT_BAD)/result.txt"
+
+# Clock insertion and skew at every corner in one session
+clock-report: $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS_OUT)/clock_report
+	@env TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) $(CHECK_SPEF_ENV) \
+		CORNERS="$(CHECK_CORNERS)" LABEL="$(CHECK_LABEL)" \
+		$(CHECK_STA) scripts/clock_report.tcl > $(CHECKS_OUT)/clock_report/report.log 2>&1; \
+		status=$$?; \
+		if grep -q "^clock report " $(CHECKS_OUT)/clock_report/report.log; then \
+			sed -n '/^clock /,$$p' $(CHECKS_OUT)/clock_report/report.log; \
+		else \
+			tail -3 $(CHECKS_OUT)/clock_report/report.log; echo "clock report FAIL: sta stopped"; exit 1; \
+		fi; \
+		grep -q "^clock report PASS" $(CHECKS_OUT)/clock_report/report.log && exit $$status; exit 1
+
+# The bad input takes the clock off a ring flop and off the tag SRAM
+CLOCK_BAD = $(CHECKS_OUT)/clock_report_bad
+clock-report-bad: $(CHECK_INPUTS)
+	@mkdir -p $(CLOCK_BAD)
+	@sed -f tests/cases/clock_report_bad/atria_ics.sed $(CHECK_TOP_NETLIST) > $(CLOCK_BAD)/atria_ics.v
+	@! cmp -s $(CHECK_TOP_NETLIST) $(CLOCK_BAD)/atria_ics.v || { echo "the bad clock edit changed nothing"; exit 1; }
+	@if env TOP_NETLIST=$(CLOCK_BAD)/atria_ics.v PART_NETLIST=$(CHECK_PART_NETLIST) $(CHECK_SPEF_ENV) \
+		CORNERS="$(CHECK_CORNERS)" LABEL="bad input" \
+		$(CHECK_STA) scripts/clock_report.tcl > $(CLOCK_BAD)/report.log 2>&1; then \
+		tail -5 $(CLOCK_BAD)/report.log; echo "clock report passed a bad input"; exit 1; \
+	fi
+	@tail -1 $(CLOCK_BAD)/report.log
+	@for sink in 'u_ring/segment\[50\]' 'u_lookup/u_tags/u_macro/A_CLK'; do \
+		grep "sinks have no clock arrival" $(CLOCK_BAD)/report.log | grep -q "$$sink" \
+			|| { echo "clock report missed the unclocked $$sink"; exit 1; }; \
+	done
+	@echo "clock report failed the bad input on both unclocked sinks, see $(CLOCK_BAD)/report.log"
+
+# Scan shift through all seven chains
+CHECK_SCAN_ARGS = --top-netlist $(CHECK_TOP_NETLIST) --part-netlist $(CHECK_PART_NETLIST) \
+	--top-log $(CHECK_TOP_LOG) --part-log $(CHECK_PART_LOG)
+scan-sim: $(CHECK_INPUTS)
+	@$(PYTHON) tests/scan/run_scan.py $(CHECK_SCAN_ARGS) --out $(CHECKS_OUT)/scan --label "$(CHECK_LABEL)"
+
+# The bad input breaks chain 6 and the core reset synchronizer's scan bypass
+SCAN_BAD = $(CHECKS_OUT)/scan_bad
+scan-sim-bad: $(CHECK_INPUTS)
+	@mkdir -p $(SCAN_BAD)
+	@if $(PYTHON) tests/scan/run_scan.py $(CHECK_SCAN_ARGS) --patches tests/cases/scan_sim_bad \
+		--out $(SCAN_BAD) --label "bad input" > $(SCAN_BAD)/result.txt; then \
+		cat $(SCAN_BAD)/result.txt; echo "scan sim passed a bad input"; exit 1; \
+	fi
+	@tail -1 $(SCAN_BAD)/result.txt
+	@for fault in "chain 6: .* flops shifted" "a reset pin was asserted"; do \
+		grep -q "$$fault" $(SCAN_BAD)/result.txt || { echo "scan sim missed: $$fault"; exit 1; }; \
+	done
+	@echo "scan sim failed the bad input on both planted faults, see $(SCAN_BAD)/result.txt"
+
+# Four-state reset simulation of the RTL
+xcheck:
+	@$(PYTHON) tests/xcheck/run_xcheck.py --out $(CHECKS_OUT)/xcheck
+
+# The bad input is the RTL with the reset of the output buffer's read pointer removed
+XCHECK_BAD = $(CHECKS_OUT)/xcheck_bad
+xcheck-bad:
+	@mkdir -p $(XCHECK_BAD)
+	@if $(PYTHON) tests/xcheck/run_xcheck.py --patches tests/cases/xcheck_bad --out $(XCHECK_BAD) \
+		--label "bad input" > $(XCHECK_BAD)/result.txt; then \
+		cat $(XCHECK_BAD)/result.txt; echo "xcheck passed a bad input"; exit 1; \
+	fi
+	@tail -1 $(XCHECK_BAD)/result.txt
+	@grep -q "unknown ob_hit" $(XCHECK_BAD)/result.txt || { echo "xcheck missed the unknown ob_hit"; exit 1; }
+	@echo "xcheck failed the bad input on the unknown ob_hit, see $(XCHECK_BAD)/result.txt"

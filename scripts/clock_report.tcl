@@ -1,0 +1,266 @@
+# Clock insertion and skew over the top and its four partitions (sta)
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc require {path what} {
+    if {![file readable $path]} {
+        error "clock_report: no $what at $path"
+    }
+    return $path
+}
+
+set corners [env_or CORNERS {slow typ fast}]
+set top_netlist [require [env_or TOP_NETLIST build/atria_ics/final.v] "top netlist"]
+set part_netlist [require [env_or PART_NETLIST build/solve_part/final.v] "partition netlist"]
+set sdc [require [env_or SDC constraints/atria_ics.sdc] "SDC"]
+set insertion_limit [env_or INSERTION_LIMIT 5.1]
+set skew_limit [env_or SKEW_LIMIT 0.8]
+set pin_budget [env_or PIN_BUDGET 3.0]
+set inside_budget [env_or INSIDE_BUDGET 1.8]
+set partitions {u_part0 u_part1 u_part2 u_part3}
+set sram_count 19
+
+# Views of every corner in one session, one scene a corner
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+foreach corner $corners {
+    set library sg13g2_stdcell_$cell_corner($corner)
+    read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$library.lib "cell Liberty"]
+    set libraries($corner) [list $library]
+    foreach sram {
+        RM_IHPSG13_1P_512x64_c2_bm_bist
+        RM_IHPSG13_1P_64x64_c2_bm_bist
+        RM_IHPSG13_1P_256x32_c2_bm_bist
+        RM_IHPSG13_2P_256x32_c2_bm_bist
+    } {
+        set library ${sram}_$sram_corner($corner)
+        read_liberty [require $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$library.lib "SRAM Liberty"]
+        lappend libraries($corner) $library
+    }
+}
+
+read_verilog $top_netlist
+read_verilog $part_netlist
+link_design -no_black_boxes atria_ics
+
+# OpenSTA gives a scene the parasitics of the last read_spef -corner alone,
+# which drops the other level. Every file of a corner is therefore read under
+# one name, and the scene is made from that name.
+foreach corner $corners {
+    set name [string toupper $corner]
+    read_spef -name parasitics_$corner [require [env_or TOP_SPEF_$name build/atria_ics/$corner.spef] "top SPEF"]
+    set part_spef [require [env_or PART_SPEF_$name build/solve_part/$corner.spef] "partition SPEF"]
+    foreach instance $partitions {
+        read_spef -name parasitics_$corner -path $instance $part_spef
+    }
+}
+foreach corner $corners {
+    define_scene $corner -mode default -liberty $libraries($corner) -spef parasitics_$corner
+}
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set failures {}
+
+# A net without parasitics would be timed as an ideal wire. An SRAM output
+# that drives nothing has no net in the SPEF, so only a driver with loads counts.
+foreach corner $corners {
+    sta::redirect_string_begin
+    report_parasitic_annotation -name parasitics_$corner -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set unannotated 0
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr unannotated
+        }
+    }
+    if {$unannotated} {
+        lappend failures "$unannotated loaded drivers without parasitics at $corner"
+    }
+}
+sta::worst_slack_cmd max
+
+# Latest rising arrival at a pin for each clock and corner, in ns
+proc arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> corner clock mark]} {
+            continue
+        }
+        if {$mark ne "^"} {
+            continue
+        }
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+        if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
+            dict set found $clock $corner $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Sinks: flip-flop clock pins and every SRAM clock pin
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $srams] != $sram_count} {
+    lappend failures "[llength $srams] SRAMs found, $sram_count expected"
+}
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sinks $pin
+    }
+}
+set flop_count [llength $sinks]
+set sram_pins {}
+foreach pin [get_pins -of_objects $srams] {
+    if {[get_property $pin lib_pin_name] in {A_CLK B_CLK}} {
+        lappend sram_pins $pin
+    }
+}
+lappend sinks {*}$sram_pins
+
+# Arrival at every sink, by clock and corner
+set unclocked {}
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    set found [arrivals $pin]
+    if {![dict size $found]} {
+        lappend unclocked $name
+        continue
+    }
+    if {[dict size $found] > 1} {
+        lappend failures "$name is clocked by [dict keys $found]"
+    }
+    set partition top
+    foreach instance $partitions {
+        if {[string match $instance/* $name]} {
+            set partition $instance
+        }
+    }
+    dict for {clock times} $found {
+        if {[dict size $times] != [llength $corners]} {
+            lappend unclocked "$name (at [dict keys $times] only)"
+        }
+        dict for {corner time} $times {
+            lappend table($clock,$corner) [list $time $name $partition]
+        }
+    }
+}
+if {[llength $unclocked]} {
+    lappend failures "[llength $unclocked] sinks have no clock arrival: [lrange $unclocked 0 4]"
+}
+
+# Arrival at a partition's clock pin, taken at the first cells inside
+proc pin_arrival {instance port clock corner} {
+    set earliest ""
+    foreach pin [get_pins -quiet -of_objects [get_nets $instance/$port] -filter "direction == input"] {
+        if {[get_property $pin is_hierarchical]} {
+            continue
+        }
+        set found [arrivals $pin]
+        if {[dict exists $found $clock $corner]} {
+            set time [dict get $found $clock $corner]
+            if {$earliest eq "" || $time < $earliest} {
+                set earliest $time
+            }
+        }
+    }
+    return $earliest
+}
+
+puts [format "%-9s %-5s %6s %8s %8s %8s %9s %9s" clock corner sinks "min ns" "max ns" "skew ns" "pin ns" "inside ns"]
+set figures {}
+foreach clock {clk ring_clk} {
+    set insertion_worst {0.0 -}
+    set skew_worst {0.0 -}
+    set pin_worst 0.0
+    set inside_worst 0.0
+    foreach corner $corners {
+        if {![info exists table($clock,$corner)]} {
+            lappend failures "$clock reaches no sink at $corner"
+            continue
+        }
+        set entries [lsort -real -index 0 $table($clock,$corner)]
+        lassign [lindex $entries 0] earliest first
+        lassign [lindex $entries end] latest last
+        set skew [expr {$latest - $earliest}]
+
+        # Partition pins and the latency inside each partition
+        set pin_latest 0.0
+        set inside_latest 0.0
+        foreach instance $partitions {
+            set at_pin [pin_arrival $instance $clock $clock $corner]
+            if {$at_pin eq ""} {
+                lappend failures "$clock reaches no cell inside $instance at $corner"
+                continue
+            }
+            set pin_latest [expr {max($pin_latest, $at_pin)}]
+            foreach entry $entries {
+                if {[lindex $entry 2] eq $instance} {
+                    set inside_latest [expr {max($inside_latest, [lindex $entry 0] - $at_pin)}]
+                }
+            }
+        }
+        puts [format "%-9s %-5s %6d %8.3f %8.3f %8.3f %9.3f %9.3f" $clock $corner [llength $entries] \
+            $earliest $latest $skew $pin_latest $inside_latest]
+        puts "          earliest $first, latest $last"
+
+        if {$latest > [lindex $insertion_worst 0]} {
+            set insertion_worst [list $latest $corner]
+        }
+        if {$skew > [lindex $skew_worst 0]} {
+            set skew_worst [list $skew $corner]
+        }
+        set pin_worst [expr {max($pin_worst, $pin_latest)}]
+        set inside_worst [expr {max($inside_worst, $inside_latest)}]
+
+        # Limits bind the core clock, the ring clock is reported only
+        if {$clock ne "clk"} {
+            continue
+        }
+        if {$latest > $insertion_limit} {
+            lappend failures [format "clk insertion %.3f ns at %s over %s ns (%s)" $latest $corner $insertion_limit $last]
+        }
+        if {$skew > $skew_limit} {
+            lappend failures [format "clk skew %.3f ns at %s over %s ns" $skew $corner $skew_limit]
+        }
+        if {$pin_latest > $pin_budget} {
+            puts [format "          note: partition clock pins at %.3f ns, over the plan's %s ns" $pin_latest $pin_budget]
+        }
+        if {$inside_latest > $inside_budget} {
+            puts [format "          note: %.3f ns inside a partition, over the plan's %s ns" $inside_latest $inside_budget]
+        }
+    }
+    lappend figures [format "%s insertion %.3f ns (%s), skew %.3f ns (%s), partition pins %.3f ns, inside %.3f ns" \
+        $clock {*}$insertion_worst {*}$skew_worst $pin_worst $inside_worst]
+}
+
+foreach failure $failures {
+    puts "  $failure"
+}
+
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+set label [env_or LABEL ""]
+if {$label ne ""} {
+    set label " ($label)"
+}
+puts "clock report $verdict$label: [join $figures {; }]; $flop_count flip-flops and [llength $sram_pins] clock pins of [llength $srams] SRAMs; limits $insertion_limit ns and $skew_limit ns; [llength $failures] failures"
+if {[llength $failures]} {
+    exit 1
+}

@@ -1,0 +1,2 @@
+# The output buffer's read pointer loses its reset
+/^      read_pointer <= '0;$/d
