@@ -21,14 +21,18 @@ DESIGN_atria_ics ?= design.json
 BLACKBOXES_solve_part :=
 BLACKBOXES_atria_ics := solve_part
 
-# The top reads the partition's views from the partition's own placement
+# The top is built against the views of the routed partition. The views of
+# the placed partition serve the early checks of the top's constraints.
 VIEWS_solve_part :=
 PART_VIEWS := $(addprefix $(OUT_ROOT)/solve_part/solve_part,.lef _slow.lib _typ.lib _fast.lib)
-VIEWS_atria_ics := $(PART_VIEWS)
+PART_FINAL := $(OUT_ROOT)/solve_part/final
+PART_FINAL_VIEWS := $(addprefix $(PART_FINAL)/solve_part,.lef _slow.lib _typ.lib _fast.lib)
+VIEWS_atria_ics := $(PART_FINAL_VIEWS)
 VIEW_ENV_solve_part :=
-VIEW_ENV_atria_ics := PART_LEF=$(OUT_ROOT)/solve_part/solve_part.lef \
-	PART_LIB_SLOW=$(OUT_ROOT)/solve_part/solve_part_slow.lib \
-	PART_LIB_FAST=$(OUT_ROOT)/solve_part/solve_part_fast.lib
+VIEW_ENV_atria_ics := PART_LEF=$(PART_FINAL)/solve_part.lef \
+	PART_LIB_SLOW=$(PART_FINAL)/solve_part_slow.lib \
+	PART_LIB_TYP=$(PART_FINAL)/solve_part_typ.lib \
+	PART_LIB_FAST=$(PART_FINAL)/solve_part_fast.lib
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 COMMON := flow/common.tcl
@@ -178,3 +182,77 @@ check-floorplan-bad:
 	done
 	@! grep -q "^FAIL read:" $(BAD_FLOORPLAN_LOG) || { echo "check_floorplan could not read the bad floorplan"; exit 1; }
 	@echo "check_floorplan failed the bad floorplan on every planted fault, see $(BAD_FLOORPLAN_LOG)"
+
+# Clock tree, routing and GDS of each level
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS_solve_part := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAMS_atria_ics := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+LEFS_solve_part := $(addprefix $(SRAM_DIR)/lef/,$(addsuffix .lef,$(SRAMS_solve_part)))
+LEFS_atria_ics := $(addprefix $(SRAM_DIR)/lef/,$(addsuffix .lef,$(SRAMS_atria_ics))) $(PART_FINAL)/solve_part.lef
+GDS_solve_part := $(addprefix $(SRAM_DIR)/gds/,$(addsuffix .gds,$(SRAMS_solve_part)))
+GDS_atria_ics := $(PART_FINAL)/solve_part.gds $(addprefix $(SRAM_DIR)/gds/,$(addsuffix .gds,$(SRAMS_atria_ics)))
+
+define finish_rules
+.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1)
+cts-$(1): $$($(1)_OUT)/cts.odb
+route-$(1): $$($(1)_OUT)/grt.odb
+finish-$(1): $$($(1)_OUT)/final.odb
+gds-$(1): $$($(1)_OUT)/final.gds
+
+# Clock trees, then setup and hold repair at both corners
+$$($(1)_OUT)/cts.sha: FORCE
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/cts.tcl flow/cts_srams.tcl flow/clock_report.tcl constraints/$(1).sdc)
+$$($(1)_OUT)/cts.odb: LEVEL := $(1)
+$$($(1)_OUT)/cts.odb: $$($(1)_OUT)/place.odb $$($(1)_OUT)/cts.sha
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/cts.tcl,$$($(1)_OUT)/logs/cts.log)
+	@grep -E "^clock |^worst slack" $$($(1)_OUT)/logs/cts.log
+
+# Global route, repair on its parasitics, antennas
+$$($(1)_OUT)/route.sha: FORCE
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/route.tcl $$(wildcard flow/route_$(1).tcl) constraints/$(1).sdc)
+$$($(1)_OUT)/grt.odb: LEVEL := $(1)
+$$($(1)_OUT)/grt.odb: $$($(1)_OUT)/cts.odb $$($(1)_OUT)/route.sha
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl,$$($(1)_OUT)/logs/route.log)
+	@grep -E "^Total  |^worst slack" $$($(1)_OUT)/logs/route.log
+
+# Detailed route, fill, final database and DEF
+$$($(1)_OUT)/finish.sha: FORCE
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/finish.tcl constraints/$(1).sdc)
+$$($(1)_OUT)/final.odb $$($(1)_OUT)/final.def &: LEVEL := $(1)
+$$($(1)_OUT)/final.odb $$($(1)_OUT)/final.def &: $$($(1)_OUT)/grt.odb $$($(1)_OUT)/finish.sha
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/finish.tcl,$$($(1)_OUT)/logs/finish.log)
+
+# GDS with the kit's cell and SRAM layouts, and at the top the partition's
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.def flow/gds.py $$(GDS_$(1))
+	$$(PYTHON_EXE) flow/gds.py --def $$< --top $(1) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(LEFS_$(1)) \
+		--gds $$(GDS_$(1)) $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $$@ > $$($(1)_OUT)/logs/gds.log 2>&1 \
+		|| { tail -20 $$($(1)_OUT)/logs/gds.log; exit 1; }
+	@tail -1 $$($(1)_OUT)/logs/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+
+# Views of the routed partition for the top, one corner a session
+$(PART_FINAL_VIEWS) &: LEVEL := solve_part
+$(PART_FINAL_VIEWS) &: $(OUT_ROOT)/solve_part/final.odb flow/views_final.tcl flow/clock_report.tcl constraints/solve_part.sdc
+	$(call logged,env $(solve_part_ENV) CORNER=slow $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_slow.log)
+	$(call logged,env $(solve_part_ENV) CORNER=typ $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_typ.log)
+	$(call logged,env $(solve_part_ENV) CORNER=fast $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_fast.log)
+$(PART_FINAL)/solve_part.gds: $(OUT_ROOT)/solve_part/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off of every level from the checkout, the partition first. Both
+# levels run even when the first fails, and the project's own checks follow.
+.PHONY: signoff
+signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atria_ics
+	@status=0; \
+	signoff run signoff/solve_part.toml -j $(THREADS) --out $(OUT_ROOT)/signoff-solve_part || status=1; \
+	signoff run signoff/atria_ics.toml -j $(THREADS) --out $(OUT_ROOT)/signoff-atria_ics || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+include ci.mk
+-include scripts/checks.mk

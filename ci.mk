@@ -11,7 +11,7 @@ ci: ci-signoff ci-signoff-part model-test lint ci-flow ci-early lanes
 	@echo "CI PASS"
 
 ci-signoff:
-	$(SIGNOFF) signoff/atria_ics.toml --only lock,design,bench,mutants --out $(CI_OUT)/atria_ics
+	$(SIGNOFF) signoff/atria_ics.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/atria_ics
 
 ci-signoff-part:
 	$(SIGNOFF) signoff/solve_part.toml --only lock,design,bench --out $(CI_OUT)/solve_part
