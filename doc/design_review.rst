@@ -27,7 +27,7 @@ runs are named by their plusargs, as in the verification plan.
      - A 256-bit stream register in ``part_port``, loaded in the cycle before
        the first product. Only the streamed column crosses the partition
        channel.
-     - ``test=backtoback`` and ``test=workload``, every voltage checked
+     - ``test=back_to_back`` and ``test=workload``, every voltage checked
        bit for bit.
    * - R2
      - With eight lanes and two output-buffer entries, steps are accepted
@@ -62,7 +62,7 @@ runs are named by their plusargs, as in the verification plan.
      - serious
      - The output shift is core-domain configuration, sent with each solve as
        ``sv_shift``. Counts cross as Gray codes through synchronizers.
-     - ``signoff`` crossings at both levels, and ``test=ring_update``.
+     - ``signoff`` crossings at both levels, and ``test=update_traffic``.
    * - R6
      - Reset synchronizers stitched into a scan chain pulse the asynchronous
        resets during shift and clear the chains while they load.
@@ -78,7 +78,7 @@ runs are named by their plusargs, as in the verification plan.
      - The compare stage takes a validating write that lands after its read
        into account, the engine starts nothing for its latest rebuild state,
        and validation points the LRU bit at the other way.
-     - The lookup pipeline model, and ``test=validate_race``.
+     - The lookup pipeline model (its variant without the latest-state rule fails), and ``test=validate_race``, which steps a probe onto the cycles either side of validation.
    * - S1
      - Under sustained traffic a fallback build waits for a moment with no
        solve in flight that never comes, and blocks every rebuild meanwhile.
@@ -86,7 +86,7 @@ runs are named by their plusargs, as in the verification plan.
      - Once the command is pending and the engine is idle, ``me_ready`` is
        driven low first, the solves in flight drain, and then the build
        starts.
-     - ``test=commands`` (fallback build during the sustained workload).
+     - ``test=flush_stamps`` (fallback build under traffic) and the message model's liveness check.
    * - S2
      - A ring reset after the core executed a command, but before the ring
        withdrew its request, repeats the command, because the core's
@@ -94,8 +94,8 @@ runs are named by their plusargs, as in the verification plan.
      - serious
      - The ring reset does not touch core-side flip-flops. The core sees the
        request fall and drops its acknowledge without executing again.
-     - ``test=mailbox_reset`` (ring reset right after a fallback build
-       command executed, with the low periods of ``me_ready`` counted).
+     - ``test=mailbox_reset`` (ring resets 0.5 ns, 1.2 and 1.8 clock cycles
+       after an update).
    * - S3
      - A core reset during a stamp SRAM access can disturb a word, and the
        plan asked software to reload nothing.
@@ -110,7 +110,7 @@ runs are named by their plusargs, as in the verification plan.
      - moderate
      - A stamps-changed flag, set by every stamp write and by core reset,
        cleared by the flush command. No miss rebuild starts while it is set.
-     - ``test=commands``.
+     - ``test=flush_stamps``.
    * - S5
      - A ring update while the mailbox still holds a waiting command has no
        defined outcome and can lose a stamp write.
@@ -118,4 +118,4 @@ runs are named by their plusargs, as in the verification plan.
      - An update to a busy mailbox is ignored and sets update dropped.
        Mailbox busy is reported apart from engine busy, and software polls
        it.
-     - ``test=commands``.
+     - ``test=flush_stamps``.

@@ -314,7 +314,8 @@ invalid, clears every LRU bit and the engine's latest rebuild state, and
 cancels a miss rebuild in progress, which then never validates its tag (a
 validating write still waiting for the tag port is withdrawn). It starts once
 the lookup pipeline and the miss pulse are empty, and holds ``me_ready`` low
-while it runs (64 tag writes and a few cycles). A flush command during a flush
+while it runs: 64 tag writes, and at most 80 cycles in all when it starts
+idle. A flush command during a flush
 restarts it at set 0. A flush command also clears the stamps-changed flag. The
 flush after a core reset does not.
 
@@ -334,7 +335,8 @@ first: at most 16,000 cycles from the command, which covers a miss rebuild
 that was running when it came. A flush does not cancel a fallback build. A fallback build command
 while one is pending has no further effect, and one while a build runs makes
 a second build follow it, so a base matrix changed in the meantime always
-reaches slot 0.
+reaches slot 0. Between two such builds ``me_ready`` may rise for a cycle,
+and a step taken then is solved from the first build's inverse.
 
 Stamps-changed flag
 -------------------

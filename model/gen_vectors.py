@@ -117,6 +117,16 @@ TEST_STATES = {
     "pivot_fault": 1 << 23,
 }
 
+# States A, B and C share set 1 and D is in set 0, as in the protocol
+# model's counterexamples. Their tables follow the others so that the
+# earlier indices stay put.
+RACE_STATES = {
+    "race_a": 0x000001,
+    "race_b": 0x000040,
+    "race_c": 0x001041,
+    "race_d": 0x000041,
+}
+
 
 def choose_states(rng):
     used = set(TEST_STATES.values())
@@ -219,6 +229,12 @@ def main():
         based_words[change_address] = value
     coefs, fault = m.inverse_coefficients(based_words, 0)
     tables.append(("zero_changed_base", 0, coefs, fault, False))
+
+    assert not set(RACE_STATES.values()) & set(roles.values())
+    assert [m.hash_set(state) for state in RACE_STATES.values()] == [1, 1, 1, 0]
+    for name, state in RACE_STATES.items():
+        coefs, fault = m.inverse_coefficients(words, state)
+        tables.append((name, state, coefs, fault, False))
 
     by_name = {t[0]: t for t in tables}
     normal = [t for t in tables if not t[0].endswith("saturation") and t[0] != "pivot_fault"]

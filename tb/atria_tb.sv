@@ -95,6 +95,7 @@ module atria_tb;
     int shift_window;
     int fallback_table;
     int outcome;
+    logic after_build;
     longint accepted;
     longint first_seen;
   } step_t;
@@ -164,7 +165,10 @@ module atria_tb;
   logic fallback_hold = 1'b0;
   logic fallback_closing = 1'b0;
   int fallback_table = T_ZERO;
-  logic fallback_switching = 1'b0;
+  int fallback_queue [$];
+  longint build_rise = -1;
+  longint build_lows [$];
+  longint first_misses_after_build = 0;
   longint commit_accept = -1;
   logic [23:0] commit_state = '0;
   longint rebuild_cycles = 0;
@@ -371,6 +375,8 @@ module atria_tb;
       hits_seen++;
     else
       misses_seen++;
+    if (step.after_build && !hit)
+      first_misses_after_build++;
     for (int p = 0; p < 4; p++)
       if (saturated[p])
         saturations_seen[p]++;
@@ -415,13 +421,22 @@ module atria_tb;
         if (cycle - ready_low_since > low_max)
           low_max = cycle - ready_low_since;
         if (cycle - ready_low_since > 1000) begin
+          longint low;
+          int builds;
+          low = cycle - ready_low_since;
+          builds = 1;
           long_ready_lows++;
+          build_rise = cycle;
+          build_lows.push_back(low);
 
-          // Misses after a fallback build read the slot it wrote
-          if (fallback_switching) begin
-            fallback_table = T_ZERO_BASE;
-            fallback_switching = 1'b0;
-          end
+          // Misses after a fallback build read the slot it wrote. Two builds
+          // in a row may hold me_ready low throughout, and then the low is
+          // about twice as long as the build at bring-up.
+          if (fallback_cycles > 0 && low > fallback_cycles + fallback_cycles / 2)
+            builds = int'((low + fallback_cycles / 2) / fallback_cycles);
+          repeat (builds)
+            if (fallback_queue.size() > 0)
+              fallback_table = fallback_queue.pop_front();
         end
       end
       if (!me_ready && ready_prev)
@@ -450,6 +465,7 @@ module atria_tb;
         step.shift_new = shift_now;
         step.shift_window = shift_window;
         step.fallback_table = fallback_table;
+        step.after_build = (cycle == build_rise);
         predict(state_of(presented.table_index), step.outcome);
         step.accepted = cycle;
         step.first_seen = -1;
@@ -538,7 +554,7 @@ module atria_tb;
     stamps_changed = 1'b1;
     fallback_hold = 1'b0;
     fallback_table = T_ZERO;
-    fallback_switching = 1'b0;
+    fallback_queue.delete();
     shift_now = 0;
     shift_old = 0;
     shift_open = 1'b0;
@@ -633,19 +649,28 @@ module atria_tb;
     command(CMD_SHIFT, 8'd0, 32'(shift));
   endtask
 
-  task automatic flush();
+  // With then_offer set, a step on that table is presented once the flush
+  // holds me_ready low, so that it is taken in the first cycle after the flush.
+  task automatic flush(int then_offer = -1);
     logic ready_before = me_ready;
     low_max = 0;
     ring_command(CMD_FLUSH, 8'd0, 32'd0);
     tracker_flush();
+    if (then_offer >= 0) begin
+      offer(then_offer, -1, update_cycle + 12);
+      wait_offered();
+      if (last_accept != ready_rise)
+        fail("the step held through a flush was not taken in the first cycle after it");
+    end
     for (int tries = 0; tries < 20; tries++) begin
       read_status();
       if (!status_top[ST_MAILBOX_BUSY] && !status_top[ST_FLUSH_RUNNING]) begin
         shift_open = 1'b0;
 
         // An idle design shows the flush as one stretch of me_ready low
-        if (ready_before && me_ready && low_max < 64)
-          fail($sformatf("me_ready was low for only %0d cycles during a flush", low_max));
+        if (ready_before && me_ready && (low_max < 64 || low_max > FLUSH_LOW_MAX))
+          fail($sformatf("me_ready was low for %0d cycles during a flush, 64 to %0d expected", low_max,
+                         FLUSH_LOW_MAX));
         return;
       end
     end
@@ -893,6 +918,7 @@ module atria_tb;
   // Every miss on a new state starts a rebuild while the engine is idle, so
   // the order of builds below is the order of the checks.
   task automatic run_miss_hit_lru();
+    longint lag;
     bring_up();
 
     // Two ways of one set, then X2 is least recently used and X3 replaces it
@@ -928,6 +954,37 @@ module atria_tb;
     if (tag_state[hash_set(state_of(T_X2))][0] != state_of(T_X2) ||
         tag_state[hash_set(state_of(T_X3))][1] != state_of(T_X3))
       fail("bench: ways of the X set not as planned");
+    check_counts();
+
+    // A flush that lands just after a missing step waits for that step's
+    // lookup and miss pulse, which end at edge 4, before its 64 tag writes,
+    // so me_ready cannot be high again before edge 69 of the step. A flush
+    // on the idle design shows when a flush command lands.
+    flush();
+    lag = ready_low_since - update_cycle;
+    for (int lead = 0; lead < 2; lead++) begin
+      longint taken;
+      ring_shift(CMD_FLUSH, 8'd0, 32'd0);
+      ring_cycle(1'b0, 1'b0, 1'b1);
+      update_cycle = cycle;
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      offer(T_B, -1, update_cycle + lag - 1 - lead);
+      wait_offered();
+      taken = last_accept;
+      tracker_flush();
+      if (taken != update_cycle + lag - 1 - lead)
+        fail($sformatf("bench: step before the flush accepted at %0d, wanted %0d", taken,
+                       update_cycle + lag - 1 - lead));
+      wait_ready(200);
+      @(negedge clk);
+      $display("step %0d cycles before a flush holds me_ready low: me_ready high again %0d cycles after it",
+               lead + 1, ready_rise - taken);
+      if (ready_rise - taken < 69)
+        fail($sformatf("me_ready high %0d cycles after a step that the flush had to wait for", ready_rise - taken));
+      wait_mailbox();
+    end
+    settle_engine();
     check_counts();
   endtask
 
@@ -969,7 +1026,14 @@ module atria_tb;
     for (int i = 0; i < 40; i++)
       offer(i % 2 ? T_A : T_ZERO);
     wait_cycles(300);
+
+    // The reset comes in a cycle in which me_ready is high and a step is
+    // offered, so that step must not be taken
     @(negedge clk);
+    for (int tries = 0; tries < 200 && !(me_ready && presenting); tries++)
+      @(negedge clk);
+    if (!(me_ready && presenting))
+      fail("bench: me_ready never high with a step offered");
     #(clk_period * 0.2);
     core_reset(5);
     ready_percent = 100;
@@ -1147,7 +1211,17 @@ module atria_tb;
     wait_cycles(100);
     wait_mailbox();
     expect_status(ST_COMMAND_DROPPED, 1'b1, "command dropped");
+
+    // Command dropped is sticky through other commands, and clear status
+    // clears it
+    command(3'd6, 8'd0, 32'd0);
+    command(CMD_FLUSH, 8'd0, 32'd0);
+    tracker_flush();
+    read_status();
+    expect_status(ST_COMMAND_DROPPED, 1'b1, "command dropped");
     command(CMD_CLEAR, 8'd0, 32'd0);
+    read_status();
+    expect_status(ST_COMMAND_DROPPED, 1'b0, "command dropped");
 
     // Again after the core has executed it, before the ring saw the acknowledge
     ring_command(CMD_SHIFT, 8'd0, 32'd7);
@@ -1248,6 +1322,8 @@ module atria_tb;
   task automatic run_flush_stamps();
     longint start;
     longint lows;
+    longint misses;
+    int drain_capture = int'($ceil(15.0 * clk_period / ring_period)) + 2;
     bring_up();
 
     // A flush cancels a rebuild, which never validates
@@ -1317,7 +1393,7 @@ module atria_tb;
       ring_cycle(1'b0, 1'b0, 1'b1);
       start = cycle;
       fallback_hold = 1'b1;
-      fallback_switching = 1'b1;
+      fallback_queue.push_back(T_ZERO_BASE);
       ring_cycle(1'b0, 1'b0, 1'b0);
       ring_cycle(1'b0, 1'b0, 1'b1);
       read_status(0);
@@ -1354,79 +1430,208 @@ module atria_tb;
     read_status();
     expect_status(ST_UPDATE_DROPPED, 1'b0, "update dropped");
     check_counts();
-  endtask
 
-  // A step on the probe state offered in the cycles around its validation
-  task automatic run_validate_race();
-    longint low;
-    longint high;
-    longint start;
-    longint offset;
-    logic probe_hit;
-    logic low_probed = 1'b0;
-    logic high_probed = 1'b0;
-    bring_up();
-    build(T_PARTNER, 1'b0);
+    // Two fallback builds in a row under traffic that always misses. The
+    // original base goes back in first, so the first build changes slot 0.
+    // One step is taken just after its command, and status is captured while
+    // the build waits for that step to drain.
+    for (int i = 0; i < BASE_CHANGES; i++)
+      ring_command(CMD_STAMP, changed_base[i][39:32], config_words[changed_base[i][39:32]]);
+    read_status();
+    expect_status(ST_UPDATE_DROPPED, 1'b0, "update dropped");
+    lows = long_ready_lows;
+    misses = first_misses_after_build;
+    build_lows.delete();
+    ring_shift(CMD_FALLBACK, 8'd0, 32'd0);
+    ring_cycle(1'b0, 1'b0, 1'b1);
+    update_cycle = cycle;
+    offer(T_C);
+    fallback_hold = 1'b1;
+    fallback_queue.push_back(T_ZERO);
+    read_status(drain_capture - 1);
+    $display("status while a fallback build drains: pending %b, engine busy %b, fallback ready %b",
+             status_top[ST_FALLBACK_PENDING], status_top[ST_ENGINE_BUSY], status_top[ST_FALLBACK_READY]);
+    if (last_accept < update_cycle + 1 || last_accept > update_cycle + 2)
+      fail("bench: the step after the fallback command was not taken at once");
+    if (!status_top[ST_FALLBACK_PENDING] && !status_top[ST_ENGINE_BUSY])
+      fail("a fallback build shows neither pending nor engine busy while a solve drains");
 
-    // Calibration with a stream of steps
-    build(T_PROBE);
-    high = rebuild_cycles;
-    low = high - SOLVE_CYCLES;
-    $display("probe validation lies between %0d and %0d cycles after the miss", low, high);
-
-    for (int round = 0; round < 8; round++) begin
-      if (high - low > 1)
-        offset = (low + high) / 2;
-      else if (!low_probed)
-        offset = low;
-      else if (!high_probed)
-        offset = high;
-      else
-        break;
-      flush();
-      offer(T_PROBE);
-      wait_offered();
-      start = build_start;
-      offer(T_PROBE, -1, start + offset);
-      wait_offered();
-      if (last_accept != start + offset)
-        fail($sformatf("bench: probe accepted at %0d, wanted %0d", last_accept, start + offset));
-      wait_quiet();
-      probe_hit = !building;
-      $display("probe %0d cycles after the miss: %s", offset, probe_hit ? "hit" : "miss");
-      if (probe_hit) begin
-        if (offset <= low) begin
-          low = offset - SOLVE_CYCLES;
-          low_probed = 1'b0;
-        end
-        high = offset;
-        high_probed = 1'b1;
-      end else begin
-        if (offset >= high) begin
-          high = offset + SOLVE_CYCLES;
-          high_probed = 1'b0;
-        end
-        low = offset;
-        low_probed = 1'b1;
-      end
-      build_stream_tail();
-      settle_engine();
-      if (status_top[ST_ENGINE_BUSY] || status_top[47:32] != 16'(rebuilds_expected))
-        fail("a second rebuild started around the validation");
+    // The changed base, written while the first build runs, reaches slot 0
+    // only through a second build
+    for (int tries = 0; tries < 10 && !status_top[ST_ENGINE_BUSY]; tries++)
+      read_status();
+    command(CMD_STAMP, changed_base[0][39:32], changed_base[0][31:0]);
+    for (int i = 1; i < BASE_CHANGES; i++)
+      ring_command(CMD_STAMP, changed_base[i][39:32], changed_base[i][31:0]);
+    ring_command(CMD_FALLBACK, 8'd0, 32'd0);
+    fallback_queue.push_back(T_ZERO_BASE);
+    read_status();
+    expect_status(ST_ENGINE_BUSY, 1'b1, "engine busy");
+    expect_status(ST_FALLBACK_PENDING, 1'b1, "fallback pending");
+    expect_status(ST_FALLBACK_READY, 1'b0, "fallback ready");
+    expect_status(ST_UPDATE_DROPPED, 1'b0, "update dropped");
+    for (int i = 0; i < 200; i++) begin
+      int order [4] = '{T_B, T_C, T_D, T_ZERO};
+      offer(order[i % 4], (i * 5) % CURRENTS);
     end
+    start = cycle;
+    while (fallback_queue.size() > 0 && cycle - start < 4 * REBUILD_BOUND)
+      @(negedge clk);
+    fallback_hold = 1'b0;
+    wait_offered();
+    wait_quiet();
+    $display("fallback builds back to back: me_ready low for %0d cycles in %0d stretches", build_lows.sum(),
+             build_lows.size());
+    if (fallback_queue.size() > 0 || fallback_table != T_ZERO_BASE)
+      fail("the second fallback build did not follow the first");
+    if (build_lows.sum() < 2 * REBUILD_FLOOR)
+      fail($sformatf("me_ready low for %0d cycles over two fallback builds", build_lows.sum()));
+    if (first_misses_after_build - misses != long_ready_lows - lows)
+      fail("a step waiting for a fallback build was not taken in the first cycle after it");
+    read_status();
+    expect_status(ST_ENGINE_BUSY, 1'b0, "engine busy");
+    expect_status(ST_FALLBACK_PENDING, 1'b0, "fallback pending");
+    expect_status(ST_FALLBACK_READY, 1'b1, "fallback ready");
     check_counts();
   endtask
 
-  task automatic build_stream_tail();
+  // Streams a state until it hits, then checks that no second rebuild runs
+  task automatic finish_build(int table_index);
     longint start = cycle;
     while (building && cycle - start < REBUILD_BOUND) begin
       @(negedge clk);
       if (offer_queue.size() < 2)
-        offer(table_of(build_state));
+        offer(table_index);
     end
     for (int i = 0; i < 4; i++)
-      offer(T_PROBE);
+      offer(table_index);
     wait_quiet();
+    settle_engine();
+    if (status_top[ST_ENGINE_BUSY] || status_top[47:32] != 16'(rebuilds_expected))
+      fail("a second rebuild started around the validation");
+  endtask
+
+  // Takes a step on a state in the first cycle after a flush, so that it
+  // misses and starts a rebuild, and one more step on it at the given offset
+  // from the miss
+  task automatic race_probe(int table_index, longint offset, output logic hit);
+    longint start;
+    flush(table_index);
+    if (!building || build_state != state_of(table_index)) begin
+      fail($sformatf("a miss on %06h after a flush did not start a rebuild", state_of(table_index)));
+      hit = 1'b0;
+      return;
+    end
+    start = build_start;
+    offer(table_index, -1, start + offset);
+    wait_offered();
+    if (last_accept != start + offset)
+      fail($sformatf("bench: step accepted at %0d, wanted %0d", last_accept, start + offset));
+    wait_quiet();
+    hit = !building;
+    $display("%06h %0d cycles after its miss: %s", state_of(table_index), offset, hit ? "hit" : "miss");
+    finish_build(table_index);
+  endtask
+
+  // First offset from a miss at which a step on the same state hits. A
+  // streamed rebuild brackets it within one interval and single steps on
+  // fresh rebuilds narrow it down.
+  task automatic calibrate(int table_index, output longint first_hit);
+    longint low;
+    longint high;
+    longint offset;
+    logic hit;
+    flush();
+    build(table_index);
+    high = rebuild_cycles;
+    low = high - SOLVE_CYCLES;
+    while (high - low > 1) begin
+      offset = (low + high) / 2;
+      race_probe(table_index, offset, hit);
+      if (hit)
+        high = offset;
+      else
+        low = offset;
+    end
+    first_hit = high;
+    $display("%06h first hits %0d cycles after its miss", state_of(table_index), first_hit);
+  endtask
+
+  // Steps placed around validating tag writes, from the protocol model's
+  // counterexamples. By the bypass window, the validating write of a state
+  // lands at edge 2 of the first step on it that hits.
+  task automatic run_validate_race();
+    longint first_a;
+    longint first_d;
+    longint start;
+    logic hit;
+    int set_a = hash_set(state_of(T_RACE_A));
+    bring_up();
+    calibrate(T_RACE_D, first_d);
+    calibrate(T_RACE_A, first_a);
+
+    // A's validating write at edges 0 to 5 of a step on A. The search has
+    // already placed it at edges 2 and 3.
+    for (int edge_index = 0; edge_index < 6; edge_index++)
+      if (edge_index != 2 && edge_index != 3)
+        race_probe(T_RACE_A, first_a + 2 - edge_index, hit);
+
+    // Hits on B back to back through A's refill, so that refill words wait
+    // for bank reads, and a step on A as its validating write lands at edge 2
+    flush();
+    build(T_RACE_B);
+    offer(T_RACE_A);
+    wait_offered();
+    start = build_start;
+    for (int k = 48; k > 0; k--)
+      offer(T_RACE_B, -1, start + first_a - k * SOLVE_CYCLES);
+    offer(T_RACE_A, -1, start + first_a);
+    wait_offered();
+    if (last_accept != start + first_a)
+      fail($sformatf("bench: A accepted at %0d, wanted %0d", last_accept, start + first_a));
+    wait_quiet();
+    $display("A with its validating write at edge 2, after hits on B: %s", building ? "miss" : "hit");
+    finish_build(T_RACE_A);
+
+    // A's validation at the edge where a hit on B sets the same LRU bit. The
+    // validation wins, so C replaces B. C comes one interval after B, which
+    // also holds B's solve to its own inverse while C invalidates B's way.
+    flush();
+    build(T_RACE_B);
+    offer(T_RACE_A);
+    wait_offered();
+    start = build_start;
+    offer(T_RACE_B, -1, start + first_a - 1);
+    offer(T_RACE_C, -1, start + first_a - 1 + SOLVE_CYCLES);
+    while (last_accept < start + first_a - 1 && cycle < start + first_a + SOLVE_CYCLES)
+      @(negedge clk);
+    if (last_accept != start + first_a - 1)
+      fail($sformatf("bench: B accepted at %0d, wanted %0d", last_accept, start + first_a - 1));
+    lru_known[set_a] = 1'b1;
+    tracker_commit(last_accept);
+    wait_offered();
+    if (last_accept != start + first_a - 1 + SOLVE_CYCLES)
+      fail($sformatf("bench: C accepted at %0d, wanted %0d", last_accept, start + first_a - 1 + SOLVE_CYCLES));
+    if (!building || build_state != state_of(T_RACE_C) || build_way != 0)
+      fail("bench: C's rebuild is not planned into B's way");
+    finish_build(T_RACE_C);
+    offer(T_RACE_A);
+    wait_quiet();
+
+    // D's validating write in set 0 lands at edge 2 of a step on A, which is
+    // in way 1 of set 1. A hits and no rebuild starts.
+    offer(T_RACE_D);
+    wait_offered();
+    start = build_start;
+    offer(T_RACE_A, -1, start + first_d);
+    wait_offered();
+    if (last_accept != start + first_d)
+      fail($sformatf("bench: A accepted at %0d, wanted %0d", last_accept, start + first_d));
+    finish_build(T_RACE_D);
+
+    // B was evicted by C
+    build(T_RACE_B);
+    check_counts();
   endtask
 
   // Random mixed traffic with output shift changes
@@ -1540,6 +1745,9 @@ module atria_tb;
       fail("vector roles: X states not in one set");
     if (hash_set(state_of(T_PROBE)) != hash_set(state_of(T_PARTNER)))
       fail("vector roles: probe and partner not in one set");
+    if (hash_set(state_of(T_RACE_A)) != 1 || hash_set(state_of(T_RACE_B)) != 1 || hash_set(state_of(T_RACE_C)) != 1 ||
+        hash_set(state_of(T_RACE_D)) != 0)
+      fail("vector roles: race states");
     if (!table_words[T_PIVOT_FAULT][24] || !table_words[T_NEW_STAMPS][28] || state_of(T_ZERO_BASE) != 0)
       fail("vector roles: flags");
   endtask

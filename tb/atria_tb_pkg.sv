@@ -12,11 +12,14 @@ package atria_tb_pkg;
   // cycle, so no rebuild can end sooner than this.
   localparam int REBUILD_FLOOR = 3000;
 
+  // A flush is 64 tag writes and a few cycles around them
+  localparam int FLUSH_LOW_MAX = 80;
+
   // Vector files
   localparam int CONFIG_WORDS = 232;
-  localparam int TABLES = 24;
+  localparam int TABLES = 28;
   localparam int CURRENTS = 56;
-  localparam int SOLVE_CHECKS = 96;
+  localparam int SOLVE_CHECKS = 112;
   localparam int BASE_CHANGES = 16;
 
   // Tables in the order of model/gen_vectors.py
@@ -40,6 +43,13 @@ package atria_tb_pkg;
   localparam int T_RANDOM0 = 17;
   localparam int RANDOM_TABLES = 6;
   localparam int T_ZERO_BASE = 23;
+
+  // States of the protocol model's counterexamples, A to C in set 1 and D
+  // in set 0
+  localparam int T_RACE_A = 24;
+  localparam int T_RACE_B = 25;
+  localparam int T_RACE_C = 26;
+  localparam int T_RACE_D = 27;
 
   // Currents with a known use
   localparam int I_MAX = 48;
