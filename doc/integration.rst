@@ -12,23 +12,23 @@ plan.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. Nothing in that folder is committed.
+``make handoff`` builds every level to GDS from the checkout and collects
+the views in ``build/handoff/``. Nothing in that folder is committed. The
+target has not yet been run to its end on a layout that matches the RTL.
 
 ===========================  ================================================
 View                         Content
 ===========================  ================================================
 ``atria_ics.gds``            assembled layout, partitions and SRAMs merged
-``atria_ics.lef``            abstract: outline, pins, obstructions up to
-                             Metal5, supply pins on TopMetal2
+``atria_ics.lef``            abstract: outline, pins and obstructions
 ``atria_ics_<corner>.lib``   timing views at slow, typical and fast, each
                              written with one corner loaded
 ``atria_ics.v``              final netlist, partitions as instances of
                              ``solve_part``
 ``solve_part.*``             the partition's GDS, LEF, Liberty and netlist
 ``<level>_<corner>.spef``    extracted parasitics of each level
-``atria_ics_<mode>.sdc``     constraints of each mode as written for sign-off
-``pins.csv``                 the pin assignment of both levels
+``<level>.sdc``              constraints of each level, both modes, chosen
+                             by ``SIGNOFF_MODE`` (``func`` or ``shift``)
 ===========================  ================================================
 
 Clocks and resets

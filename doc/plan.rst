@@ -568,4 +568,42 @@ Four lanes come nearest to the planned 15,000 cells a partition, so
 lanes take 10,544 of the partition's cells, and the Gauss-Jordan engine 9,244
 of the top's.
 
+Outline from the first full pass
+--------------------------------
+
+The first routed partition holds 253,194 um2 of standard cells (fill
+excluded) beside its 600,410 um2 of SRAMs, and reads 56.1% on the outline
+sized from the estimate. At 54% its core must be 853,604 / 0.54 =
+1,580,748 um2. The first top-level routing also showed that the band needs
+120 rows (453.6 um) instead of 88, since the engine's two SRAMs leave too
+little of its height at the east end.
+
+With the band at 453.6 um and the partitions stacked around it, the die
+reaches 1.6:1 only if the partitions are wider, and the one free width in a
+partition is the column channel between its banks. That channel is also
+where the partition's remaining timing and electrical misses lie, since
+about 270 nets pass it on Metal2 and Metal4 alone. We therefore take the
+column channel to 195 um:
+
+=====================================  =====================================
+Quantity                               Value
+=====================================  =====================================
+Partition core width                   2 x 784.48 + 195, on the site grid:
+                                       1,764.00 um
+Partition core height                  1,580,748 / 1,764.00, rounded up to
+                                       238 rows: 899.64 um
+Partition die (margins 10.08, 11.34)   1,784.16 x 922.32 um
+Partition utilization                  853,604 / 1,586,965 = 53.8%
+Die width                              2 x 1,784.16 + 99.84 = 3,668.16 um
+Die height                             2 x 922.32 + 453.6 = 2,298.24 um
+Aspect ratio                           1.596:1
+Die area                               8.43 mm2
+=====================================  =====================================
+
+The flow takes this outline when the RTL is frozen, after the RTL changes
+that the first full pass calls for (the scan chain order through the
+partitions). The runs of the first full pass were made on the earlier
+outline (partition die 1,689.12 x 933.66 um, top die 3,478.08 x
+2,321.0 um).
+
 .. include:: budgets.rst

@@ -18,3 +18,37 @@ set supply_pin_layer TopMetal1
 
 # Scan chains: index and clock port
 set scan_chains {0 clk 1 ring_clk}
+
+# Clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 250
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set sram_clock_lead 1
+
+# Timing repair
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Hold repair after global routing takes a minute a buffer, so the tree stage
+# repairs with the larger margin and global routing only mends what is left
+set setup_margin 0.1
+set hold_margin 0.15
+set route_hold_margin 0.05
+# Extraction read nets through the column channel up to 47% heavier than the
+# global-route estimate, and a path 0.48 ns slower, so global routing repairs
+# setup, slew and capacitance with wide margins
+set route_setup_margin 0.3
+set electrical_margin 40
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.2 ns at
+# slow
+set clock_pin_slew 0.18
+
+# Routing
+# About 270 nets cross the near bank row through the 100 um column channel,
+# where only Metal2 and Metal4 run upright, so both keep nearly all their
+# tracks instead of the usual 0.65 and 0.15 derating.
+set route_layers {Metal2 Metal5}
+set route_adjustments {Metal2 0.1 Metal3 0.5 Metal4 0.05 Metal5 0.15}
+set antenna_margin 20
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

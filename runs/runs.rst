@@ -54,3 +54,36 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - die 3,478 x 2,200 um
      - Trial placement
+   * - signoff-solve_part-2
+     - this landing
+     - ``solve_part``
+     - GDS, whole sign-off
+     - -0.397
+     - -1.12 (6 endpoints)
+     - +0.022
+     - 0
+     - 0
+     - 253,194 um2 cells, 56.1%
+     - First full pass
+   * - signoff-atria_ics-1
+     - this landing
+     - ``atria_ics``
+     - GDS, sign-off without DRC
+     - -0.228
+     - 18 endpoints
+     - +0.001
+     - 0
+     - not run
+     - 427,877 um2 cells, die 3,478 x 2,321 um
+     - First full pass
+   * - flat-1
+     - this landing
+     - both
+     - flat timing and clock report
+     - -0.358
+     - -7.683
+     - -0.032
+     - 
+     - 
+     - skew 1.39 ns, insertion 4.03 ns
+     - First full pass

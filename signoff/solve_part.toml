@@ -66,3 +66,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the chains are stitched by placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["round.saturation_gray"]
+reason = "Gray-coded saturation count into two-flop synchronizers; it changes at most once a solve, so a sample is the old or the new count"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition takes its resets already synchronized at the top, so scan mode has nothing to bypass here; the port stays so that the partition's ports match at every level"

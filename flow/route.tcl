@@ -1,0 +1,71 @@
+# Global route of one level, repair on its parasitics, antennas
+read_db $::env(OUT)/cts.odb
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
+source $::env(FLOW_DIR)/settings_$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/clock_repair.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+file mkdir $::env(OUT)/reports
+
+# Level hook, before routing
+set hook $::env(FLOW_DIR)/route_$::env(LEVEL).tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
+# Layers
+# Metal1 carries the cells' pins and rails, so wires start on Metal2
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+pin_access
+global_route -congestion_iterations 30 \
+    -congestion_report_file $::env(OUT)/reports/congestion.rpt -verbose
+write_db $::env(OUT)/grt_first.odb
+
+# Repair on global-route parasitics
+# Each repair adds buffers where the column channel is already full, and
+# the incremental router then gave up (GRT-0232), so the design is routed
+# again in full after each step. Nets made in the database also leave the
+# routed estimate stale (EST-0104), so it is reset before routing.
+proc route_again {name} {
+    estimate_parasitics -placement
+    detailed_placement
+    global_route -congestion_iterations 30 \
+        -congestion_report_file $::env(OUT)/reports/congestion_$name.rpt -verbose
+    estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+if {[buffer_slow_clock_pins sg13g2_buf_8 $clock_pin_slew]} {
+    route_again clock
+}
+
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+route_again repair_design
+
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
+    -sequence "unbuffer,sizeup,swap,buffer" -verbose
+route_again repair_timing
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $::env(OUT)/reports/grt_antennas.rpt
+
+global_connect
+write_db $::env(OUT)/grt.odb
+
+# Slack on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
