@@ -39,6 +39,10 @@ set band_bottom $part_height
 set band_top [expr {$part_height + $band_height}]
 puts [format "outline: die %.2f x %.2f um (%.2f:1), band %.2f to %.2f um" \
     $die_width $die_height [expr {$die_width / $die_height}] $band_bottom $band_top]
+if {$outline_fixed && (abs($die_width - [lindex $die_size 0]) > 0.005 || abs($die_height - [lindex $die_size 1]) > 0.005)} {
+    error [format "floorplan: the die would be %.2f x %.2f um, where the outline fixed at RTL freeze is %s um" \
+        $die_width $die_height [join $die_size " x "]]
+}
 set inset_x 4.8
 set inset_y 3.78
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \

@@ -38,6 +38,10 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2" \
     $core_width $core_height $die_width $die_height $cell_area $sram_area]
+if {$outline_fixed && (abs($die_width - [lindex $die_size 0]) > 0.005 || abs($die_height - [lindex $die_size 1]) > 0.005)} {
+    error [format "floorplan: the die would be %.2f x %.2f um, where the outline fixed at RTL freeze is %s um" \
+        $die_width $die_height [join $die_size " x "]]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,7 +1,11 @@
 # atria_ics floorplan and scan settings, read by the flow and by scripts/check_floorplan.py
 
-# Outline: the die follows the partition's outline until both are fixed
-set outline_fixed 0
+# Outline, fixed at RTL freeze (specification and plan, "Outline at RTL
+# freeze"): two partitions and the channel side by side, two partitions and the
+# band stacked. The floorplan stops if the partition's outline or the settings
+# below give another die.
+set outline_fixed 1
+set die_size {3668.16 2305.80}
 # The band is 120 rows high. At 88 rows the east end, where the engine's two
 # SRAMs leave 57 um of its height free, did not route (28,193 overflow).
 set band_height 453.6

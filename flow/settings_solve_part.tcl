@@ -6,6 +6,7 @@
 set utilization 0.54
 set cell_area 259400
 set outline_fixed 1
+set die_size {1784.16 926.10}
 
 # Banks and the regions between them
 # The column channel takes the width that brings the die to 1.6:1

@@ -116,6 +116,18 @@ def centre(box):
 
 # Utilization
 
+def check_outline(level, report):
+    """A fixed outline (specification, "Outline at RTL freeze") is the die that the settings give."""
+    if need(level.settings, "outline_fixed") != "1":
+        report.result("outline", ["the settings do not fix the outline"], "")
+        return
+    width, height = (float(value) for value in need(level.settings, "die_size"))
+    die = (level.um(level.die.dx()), level.um(level.die.dy()))
+    miss = abs(die[0] - width) > 0.005 or abs(die[1] - height) > 0.005
+    report.result("outline", [f"die {die[0]:.2f} x {die[1]:.2f} um, fixed at {width:.2f} x {height:.2f} um"] if miss else [],
+                  f"die {die[0]:.2f} x {die[1]:.2f} um ({die[0] * die[1]:,.0f} um2), the outline fixed at RTL freeze")
+
+
 def check_utilization(level, report, name, placed):
     cells = sum(area(inst.getBBox()) for inst in level.cells if inst.isPlaced() and not is_filler(inst.getMaster()))
     macros = sum(area(inst.getBBox()) for inst in level.macros)
@@ -521,6 +533,7 @@ def main():
     level = Level(design.getBlock(), settings)
     report = Report()
     print(f"check_floorplan {arguments.level}: {arguments.db or arguments.def_file}")
+    check_outline(level, report)
     check_utilization(level, report, arguments.level, arguments.placed)
     check_halos(level, report)
     if arguments.level == "solve_part":

@@ -69,3 +69,8 @@ max = 64
 figure = "solve_latency_over_mac_cycles"
 value = "bench_solve_latency_cycles - 64 / bench_mac_lanes"
 max = 14
+
+# Outline fixed at RTL freeze: 3,668.16 x 2,305.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 8458100

@@ -30,3 +30,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline fixed at RTL freeze: 1,784.16 x 926.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 1652400
