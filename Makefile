@@ -208,7 +208,7 @@ gds-$(1): $$($(1)_OUT)/final.gds
 
 # Clock trees, then setup and hold repair at both corners
 $$($(1)_OUT)/cts.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/cts.tcl flow/tie_fanout.tcl flow/cts_srams.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/cts.tcl flow/tie_fanout.tcl flow/cts_srams.tcl flow/cts_partitions.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl constraints/$(1).sdc)
 $$($(1)_OUT)/cts.odb: LEVEL := $(1)
 $$($(1)_OUT)/cts.odb: $$($(1)_OUT)/place.odb $$($(1)_OUT)/cts.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/cts.tcl,$$($(1)_OUT)/logs/cts.log)
@@ -216,7 +216,7 @@ $$($(1)_OUT)/cts.odb: $$($(1)_OUT)/place.odb $$($(1)_OUT)/cts.sha
 
 # Global route, repair on its parasitics, antennas
 $$($(1)_OUT)/route.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/route.tcl $$(wildcard flow/route_$(1).tcl) constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/clock_report.tcl flow/route.tcl $$(wildcard flow/route_$(1).tcl) constraints/$(1).sdc)
 $$($(1)_OUT)/grt.odb: LEVEL := $(1)
 $$($(1)_OUT)/grt.odb: $$($(1)_OUT)/cts.odb $$($(1)_OUT)/route.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl,$$($(1)_OUT)/logs/route.log)

@@ -48,12 +48,15 @@ model:
 	bash model/run_models.sh
 
 # Hand-off views of the assembled block: GDS, LEF, Liberty per corner,
-# netlists, parasitics and constraints of both levels
+# netlists, parasitics, stand-alone constraints and pin assignment of both
+# levels, with the flat timing and clock reports. It collects from the
+# signed-off layouts, so make signoff must have run first.
 HANDOFF := $(OUT_ROOT)/handoff
+HANDOFF_LOGS := $(OUT_ROOT)/handoff_logs
 TOP_FINAL := $(ECO)/final
 TOP_FINAL_VIEWS := $(addprefix $(TOP_FINAL)/atria_ics,.lef _slow.lib _typ.lib _fast.lib)
 
-.PHONY: handoff
+.PHONY: handoff handoff-bad handoff-trial
 $(TOP_FINAL_VIEWS) &: $(ECO)/final.odb flow/views_final.tcl constraints/atria_ics.sdc
 	@for corner in slow typ fast; do \
 		echo "views_final $$corner atria_ics"; \
@@ -62,12 +65,77 @@ $(TOP_FINAL_VIEWS) &: $(ECO)/final.odb flow/views_final.tcl constraints/atria_ic
 			|| { tail -20 $(OUT_ROOT)/atria_ics/logs/views_final_$$corner.log; exit 1; }; \
 	done
 
-handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds
-	@mkdir -p $(HANDOFF)
+# Stand-alone constraints of each level and mode, written from the routed
+# database with the parasitics of every corner
+HANDOFF_DB_atria_ics := $(ECO)/final.odb
+HANDOFF_DB_solve_part := $(OUT_ROOT)/solve_part/final.odb
+HANDOFF_VIEWS_atria_ics := $(TOP_FINAL)
+HANDOFF_VIEWS_solve_part := $(PART_FINAL)
+HANDOFF_VIEW_FILES_atria_ics = $(TOP_FINAL_VIEWS)
+HANDOFF_VIEW_FILES_solve_part = $(PART_FINAL_VIEWS)
+HANDOFF_SDCS := $(foreach level,atria_ics solve_part,$(foreach mode,func shift,$(HANDOFF_VIEWS_$(level))/$(level)_$(mode).sdc))
+define handoff_sdc
+$$(HANDOFF_VIEWS_$(1))/$(1)_$(2).sdc: LEVEL := $(1)
+$$(HANDOFF_VIEWS_$(1))/$(1)_$(2).sdc: $$(HANDOFF_DB_$(1)) $$(HANDOFF_VIEW_FILES_$(1)) $$(VIEWS_$(1)) \
+		scripts/handoff_sdc.tcl constraints/$(1).sdc $(COMMON)
+	$$(call logged,env $$($(1)_ENV) SIGNOFF_MODE=$(2) CORNER="slow typ fast" STAGE_DB=$$(HANDOFF_DB_$(1)) \
+		SPEF_SLOW=$$(HANDOFF_VIEWS_$(1))/$(1)_slow.spef SPEF_TYP=$$(HANDOFF_VIEWS_$(1))/$(1)_typ.spef \
+		SPEF_FAST=$$(HANDOFF_VIEWS_$(1))/$(1)_fast.spef SDC_OUT=$$@ \
+		$(OPENROAD) scripts/handoff_sdc.tcl,$(OUT_ROOT)/$(1)/logs/handoff_sdc_$(2).log)
+endef
+$(foreach level,atria_ics solve_part,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Pin assignment of both levels, and the partition's pins in its four places
+HANDOFF_PINS := $(TOP_FINAL)/atria_ics_pins.def $(TOP_FINAL)/atria_ics_pins.csv $(TOP_FINAL)/solve_part_placements.csv \
+	$(PART_FINAL)/solve_part_pins.def $(PART_FINAL)/solve_part_pins.csv
+$(HANDOFF_PINS) &: $(ECO)/final.odb $(OUT_ROOT)/solve_part/final.odb scripts/handoff_pins.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@openroad -python -exit -threads $(THREADS) scripts/handoff_pins.py --top-db $(ECO)/final.odb \
+		--part-db $(OUT_ROOT)/solve_part/final.odb --top-out $(TOP_FINAL) --part-out $(PART_FINAL) \
+		> $(HANDOFF_LOGS)/pins.log 2>&1 || { tail -25 $(HANDOFF_LOGS)/pins.log; exit 1; }
+	@grep "^handoff pins" $(HANDOFF_LOGS)/pins.log
+
+# Reports of the project's own flat checks, as make signoff-scripts left them
+HANDOFF_FLAT := $(foreach session,func_slow func_fast shift_slow shift_fast,\
+	$(addprefix $(OUT_ROOT)/checks/flat_timing/$(session),.txt .log _paths.rpt))
+HANDOFF_CLOCK := $(OUT_ROOT)/checks/clock_report/report.log
+
+# The folder is emptied first, so that it holds exactly what the manifest lists
+handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds \
+		$(HANDOFF_SDCS) $(HANDOFF_PINS)
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/reports/flat_timing
 	cp $(OUT_ROOT)/atria_ics/final.gds $(HANDOFF)/atria_ics.gds
 	cp $(ECO)/final.v $(HANDOFF)/atria_ics.v
 	cp $(OUT_ROOT)/solve_part/final.v $(HANDOFF)/solve_part.v
 	cp $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds $(HANDOFF)/
 	cp $(TOP_FINAL)/atria_ics_*.spef $(PART_FINAL)/solve_part_*.spef $(HANDOFF)/
-	cp constraints/atria_ics.sdc constraints/solve_part.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+	cp $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF)/
+	cp -p $(HANDOFF_FLAT) $(HANDOFF)/reports/flat_timing/
+	cp -p $(HANDOFF_CLOCK) $(HANDOFF)/reports/clock_report.log
+	$(PYTHON) scripts/handoff_check_sdc.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS)/sdc \
+		$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDCS)))
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --top-db $(ECO)/final.odb \
+		--part-db $(OUT_ROOT)/solve_part/final.odb --top-views $(TOP_FINAL) --part-views $(PART_FINAL) \
+		--top-signoff $(OUT_ROOT)/signoff-atria_ics --part-signoff $(OUT_ROOT)/signoff-solve_part
+
+# The SDC check must fail on a missing port and on constraints that still
+# need the sign-off helper and the environment
+HANDOFF_BAD_LOG := $(HANDOFF_LOGS)/sdc_bad.log
+handoff-bad:
+	@mkdir -p $(HANDOFF_LOGS)
+	@if $(PYTHON) scripts/handoff_check_sdc.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS)/sdc_bad --corners slow \
+		tests/cases/handoff_bad/missing_port/atria_ics_func.sdc tests/cases/handoff_bad/helper/atria_ics_func.sdc \
+		> $(HANDOFF_BAD_LOG) 2>&1; then \
+		cat $(HANDOFF_BAD_LOG); echo "the SDC check passed a bad input"; exit 1; \
+	fi
+	@for fault in "missing_port/.*port 'me_status\[0\]' not found" "helper/.*sources a file" \
+		"helper/.*calls the helper" "helper/.*reads an environment" "helper/.*can't read"; do \
+		grep -q "^FAIL $$fault" $(HANDOFF_BAD_LOG) || { cat $(HANDOFF_BAD_LOG); echo "the SDC check missed: $$fault"; exit 1; }; \
+	done
+	@echo "the SDC check failed both bad inputs, see $(HANDOFF_BAD_LOG)"
+
+# The top timed from the hand-off folder alone, against the sign-off run
+handoff-trial: handoff
+	$(PYTHON) scripts/handoff_trial.py --handoff $(HANDOFF) --signoff $(OUT_ROOT)/signoff-atria_ics \
+		--logs $(HANDOFF_LOGS)/trial

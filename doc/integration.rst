@@ -12,25 +12,67 @@ plan.
 Hand-off views
 ==============
 
-``make handoff`` builds every level to GDS from the checkout and collects
-the views in ``build/handoff/``. Nothing in that folder is committed. The
-target was run to its end on the signed-off layouts of both levels (runs
-``signoff-solve_part-5`` and ``signoff-atria_ics-3``).
+``make handoff`` collects the views of both levels in ``build/handoff/``
+from the routed databases that sign-off judged (the top after its ECO), so
+it runs after ``make signoff``. Nothing in that folder is committed. Its
+``manifest.txt`` lists every file with its size, sha256, source database
+and sign-off run, and the commit it was collected at. The target stops when
+a sign-off run judged another database or read another GDS, LEF or Liberty
+than the one handed over.
 
-===========================  ================================================
-View                         Content
-===========================  ================================================
-``atria_ics.gds``            assembled layout, partitions and SRAMs merged
-``atria_ics.lef``            abstract: outline, pins and obstructions
-``atria_ics_<corner>.lib``   timing views at slow, typical and fast, each
-                             written with one corner loaded
-``atria_ics.v``              final netlist, partitions as instances of
-                             ``solve_part``
-``solve_part.*``             the partition's GDS, LEF, Liberty and netlist
-``<level>_<corner>.spef``    extracted parasitics of each level
-``<level>.sdc``              constraints of each level, both modes, chosen
-                             by ``SIGNOFF_MODE`` (``func`` or ``shift``)
-===========================  ================================================
+==============================  =============================================
+View                            Content
+==============================  =============================================
+``atria_ics.gds``               assembled layout, partitions and SRAMs merged
+``solve_part.gds``              partition layout
+``<level>.lef``                 abstract: outline, pins and obstructions
+``<level>_<corner>.lib``        timing views at slow, typical and fast, each
+                                written with one corner loaded
+``<level>.v``                   final netlist; at the top the partitions are
+                                instances of ``solve_part``
+``<level>_<corner>.spef``       parasitics from the flow's own extraction
+``<level>_<mode>.sdc``          stand-alone constraints, ``func`` and
+                                ``shift``
+``<level>_pins.def``            pin assignment as a pins-only DEF
+``<level>_pins.csv``            every signal and supply pin shape with
+                                direction, layer, edge and place in um
+``solve_part_placements.csv``   each partition pin at the top in ``u_part0``
+                                (R0), ``u_part1`` (MY), ``u_part2`` (MX) and
+                                ``u_part3`` (R180)
+``reports/flat_timing/``        flat timing over both levels in both modes,
+                                setup at slow and hold at fast
+``reports/clock_report.log``    insertion and skew over both levels
+``manifest.txt``                what each file is and where it came from
+==============================  =============================================
+
+The committed constraints pick their mode from ``SIGNOFF_MODE`` and take the
+mean clock arrival from the sign-off command's helper, which an integrator
+does not have. The stand-alone files are therefore written by ``write_sdc``
+from the routed database, with every corner's parasitics loaded and clocks
+propagated. Port delays count from the register clock pin nearest the mean
+insertion at all three corners (``-reference_pin``). Times are in ns and
+capacitances in pF. ``make handoff`` loads each file in a plain ``sta``
+session with an empty environment and fails on any warning. For example,
+the top at slow in ``func`` reads:
+
+.. code-block:: tcl
+
+   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+                 RM_IHPSG13_2P_256x32_c2_bm_bist} {
+       read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+   }
+   read_liberty solve_part_slow.lib
+   read_verilog atria_ics.v
+   link_design atria_ics
+   read_spef atria_ics_slow.spef
+   read_sdc atria_ics_func.sdc
+
+``make handoff-trial`` runs this session for each mode and corner and holds
+the worst setup and hold slack within 2% of the ``clk`` period (0.174 ns)
+of the top's sign-off run. On the build of runs ``signoff-solve_part-5`` and
+``signoff-atria_ics-3`` the largest difference was 0.008 ns, as the record
+Hand-off trial shows.
 
 Clocks and resets
 =================

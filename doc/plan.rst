@@ -492,12 +492,24 @@ each chain ends on the flip-flop nearest its ``scan_out``. Clock gates use the k
 ``scan_en``. A chain never ends on a synchronizer's first stage.
 
 ``clk`` enters at the middle of the south edge and climbs the channel between
-``u_part2`` and ``u_part3`` to the middle of the band. The top's tree drives
-the four partition clock pins and the top's own flip-flops and three SRAMs.
-Insertion is at most 5.1 ns from the ``clk`` pin to every flip-flop and SRAM,
-split as at most 3.0 ns to a partition clock pin and 1.8 ns inside a
-partition, and skew is within 0.8 ns over all 19 SRAM clock pins and all
-flip-flops of both levels.
+``u_part2`` and ``u_part3`` to the middle of the band. The four partition
+clock pins lie symmetric about the die's centre, so they get a branch of their
+own: a root buffer at the centre of the four pins, fed from the ``clk`` pin,
+and a driver beside each pin on wires of equal length. The top's tree drives
+the top's own flip-flops and three SRAMs and is balanced against the
+partitions' internal latency. Insertion is at most 5.1 ns from the ``clk``
+pin to every flip-flop and SRAM, and skew is within 0.8 ns over all 19 SRAM
+clock pins and all flip-flops of both levels.
+
+The split of insertion between the levels comes from the routed design. The
+first plan allowed 3.0 ns to a partition clock pin and 1.8 ns inside a
+partition, with the pins on the top's tree. The branch brings the pins to
+0.79 ns at the slow corner, within 5 ps of each other, and flat timing reads
+up to 1.85 ns inside a partition, where the partition's own view gives
+1.71 ns with an ideal edge at its pin (run record "Partition clock branch").
+We therefore budget 1.2 ns to a partition clock pin, which leaves room for
+the ECO's clock trim, and 2.0 ns inside a partition. Together they leave
+1.9 ns of the 5.1 ns cap.
 
 Floorplan
 =========

@@ -66,6 +66,9 @@ proc balance_clock {clock window slew_allowance buffer stages max_rounds} {
     set block [ord::get_db_block]
     set index 0
     set heads [dict create]
+    if {[info exists ::partition_clock_root]} {
+        dict set heads partitions $::partition_clock_root
+    }
     for {set round 1} {$round <= $max_rounds} {incr round} {
         estimate_parasitics -placement
         set sinks [balance_sinks $clock $inside_min $inside_max]
@@ -75,11 +78,16 @@ proc balance_clock {clock window slew_allowance buffer stages max_rounds} {
         puts [format "clock balance round %d: %d sinks, %.3f to %.3f ns, aim from %.3f ns" \
             $round [llength $sinks] $earliest $latest $bound]
 
-        # Groups: each partition pin alone, the other sinks by their net
+        # Groups: the partitions' branch as one, or each partition pin alone
+        # without it, the other sinks by their net
         set groups [dict create]
         foreach sink $sinks {
             lassign $sink iterm kind early late
-            set key [expr {$kind eq "part" ? "pin [[$iterm getInst] getName]" : "net [[$iterm getNet] getName]"}]
+            if {$kind eq "part"} {
+                set key [expr {[info exists ::partition_clock_root] ? "partitions" : "pin [[$iterm getInst] getName]"}]
+            } else {
+                set key "net [[$iterm getNet] getName]"
+            }
             dict lappend groups $key $sink
         }
         set moved 0

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/wire_rc.tcl
 source $::env(FLOW_DIR)/settings_$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/tie_fanout.tcl
 source $::env(FLOW_DIR)/cts_srams.tcl
+source $::env(FLOW_DIR)/cts_partitions.tcl
 source $::env(FLOW_DIR)/clock_repair.tcl
 read_sdc $::env(SDC)
 set_dont_use $dont_use
@@ -12,8 +13,11 @@ set_dont_use $dont_use
 # Tie nets
 split_tie_fanout 8
 
-# SRAM clock pins off the tree
+# SRAM and partition clock pins off the tree
 sram_clocks_off
+if {[info exists partition_clock_offset]} {
+    partition_clocks_off
+}
 
 # Trees for clk and ring_clk
 # IHP's fanout limit of 8 holds on clock nets too, so leaf clusters take 8
@@ -31,8 +35,11 @@ clock_tree_synthesis -sink_clustering_enable \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# SRAMs and fanout after the tree
+# SRAMs, partitions and fanout after the tree
 sram_clocks_on
+if {[info exists partition_clock_offset]} {
+    partition_clocks_on clk sg13g2_buf_16 $partition_clock_offset
+}
 split_clock_fanout sg13g2_buf_8 8
 
 # Port budgets now count from the mean arrival of the built tree

@@ -193,10 +193,17 @@ proc place_row {pins edge first last layers} {
     }
     puts [format "pins: %d on the %s edge from %.2f to %.2f um" [llength $pins] $edge $first $last]
 }
+# The side pins keep to the stretch of each edge that no SRAM shields. The
+# first clean build had the east pins along the whole band, and the nets of
+# those beside the engine's SRAMs, squeezed through the 50 um strip east of
+# them, overflowed global routing (87 gcells).
+set stamps_height [microns [[$stamps getMaster] getHeight]]
 set band_first [expr {$band_bottom + 2 * $halo}]
-set band_last [expr {$band_top - 2 * $halo}]
-place_row [ports_matching {me_valid me_ready me_state* me_current*}] west $band_first $band_last {Metal3 Metal5}
-place_row [ports_matching {ob_valid ob_ready ob_hit ob_voltage*}] east $band_first $band_last {Metal3 Metal5}
+set west_last [expr {$band_top - $tag_height - $halo}]
+set east_first [expr {$band_bottom + $stamps_height + $halo}]
+set east_last [expr {$band_top - $work_height - $halo}]
+place_row [ports_matching {me_valid me_ready me_state* me_current*}] west $band_first $west_last {Metal3 Metal5}
+place_row [ports_matching {ob_valid ob_ready ob_hit ob_voltage*}] east $east_first $east_last {Metal3 Metal5}
 set south [ports_matching {rst_n ring_clk ring_rst_n ring_in ring_capture ring_update ring_out scan_en scan_mode scan_in* scan_out*}]
 set middle [expr {[llength $south] / 2}]
 set south [linsert $south $middle clk]

@@ -80,3 +80,6 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_design_area
+
+# Clock arrivals on global-route parasitics
+source $::env(FLOW_DIR)/clock_report.tcl

@@ -32,15 +32,18 @@ set cts_buffer_distance 250
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set sram_clock_lead 1
+# The partitions' clock drivers stand this far into the band from their pins
+set partition_clock_offset 20.16
 # Skew counts over every flop and SRAM clock pin of both levels (0.8 ns).
 # After the tree, early leaves and partition clock pins are delayed until
 # every sink lies within this window below the latest, on the placement
-# estimate, which leaves 0.2 ns for routing and extraction. The first full
-# pass's flat timing read 2.10 ns inside a partition where its view gave
-# 1.82 ns, written without a driver on the clock pin: that difference is the
-# slew allowance.
+# estimate, which leaves 0.2 ns for routing and extraction. A partition's
+# view is written without a driver on its clock pin, so flat timing reads
+# more inside it than the view gives. With a buffer of its own beside each
+# pin that was 1.848 ns against the view's 1.706 ns, which sets the slew
+# allowance.
 set clock_balance_window 0.6
-set clock_balance_slew_allowance 0.25
+set clock_balance_slew_allowance 0.15
 
 # Timing repair
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -2,8 +2,17 @@
 # The platform's figures are nominal. Sign-off extracts with capacitance 12%
 # higher at slow and 12% lower at fast, so the estimates move the same way,
 # or hold at the fast corner reads better in the flow than it will be.
+#
+# The platform's clock wire resistance (2.49 ohm/um) is a correlation on
+# small designs. Extraction of the routed top read 0.78 ohm/um on clock nets
+# over 500 um, mostly Metal3 and Metal2, where the kit's sheet resistance
+# gives 0.52. At 2.49 the tree's long nets into the partitions' clock pins
+# (0.35 pF each) read 0.3 ns slower than extracted, so the tree and the
+# balance step aimed the partitions early. Short nets lose little at the
+# lower figure, since their vias add about 250 ohm into a few fF.
 
 array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set clock_wire_resistance 7.8e-4
 set file [open $platform/setRC.tcl]
 set rc_lines [split [read $file] \n]
 close $file
@@ -13,6 +22,9 @@ foreach corner $corner_names {
             continue
         }
         set words [string trim $line]
+        if {[lsearch -exact $words -clock] >= 0} {
+            lset words [expr {[lsearch -exact $words -resistance] + 1}] $clock_wire_resistance
+        }
         set index [lsearch -exact $words -capacitance]
         if {$index >= 0} {
             incr index
@@ -21,3 +33,4 @@ foreach corner $corner_names {
         {*}$words -corner $corner
     }
 }
+

@@ -20,8 +20,8 @@ set part_netlist [require [env_or PART_NETLIST build/solve_part/final.v] "partit
 set sdc [require [env_or SDC constraints/atria_ics.sdc] "SDC"]
 set insertion_limit [env_or INSERTION_LIMIT 5.1]
 set skew_limit [env_or SKEW_LIMIT 0.8]
-set pin_budget [env_or PIN_BUDGET 3.0]
-set inside_budget [env_or INSIDE_BUDGET 1.8]
+set pin_budget [env_or PIN_BUDGET 1.2]
+set inside_budget [env_or INSIDE_BUDGET 2.0]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set sram_count 19
 

@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -86,14 +87,21 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    failed = False
-    print(f"{'lanes':>5} {'interval':>8} {'latency':>7} {'interval x lanes':>16} {'latency - 64/lanes':>18}")
-    for lanes in args.lanes:
+    def run(lanes):
         work = ROOT / "build" / f"tb-lanes-{lanes}"
         work.mkdir(parents=True, exist_ok=True)
+        return run_workload(build(copy_rtl(lanes, work), work, args.threads), work, args.limit)
+
+    # Each lane count is built and run at once, since the C++ build of the
+    # bench's main process is one long compile that no thread count splits
+    with ThreadPoolExecutor(max_workers=len(args.lanes)) as pool:
+        runs = {lanes: pool.submit(run, lanes) for lanes in args.lanes}
+
+    failed = False
+    print(f"{'lanes':>5} {'interval':>8} {'latency':>7} {'interval x lanes':>16} {'latency - 64/lanes':>18}")
+    for lanes, future in runs.items():
         try:
-            binary = build(copy_rtl(lanes, work), work, args.threads)
-            figures = run_workload(binary, work, args.limit)
+            figures = future.result()
         except RuntimeError as error:
             print(f"{lanes:>5} FAIL: {error}")
             failed = True
