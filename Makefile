@@ -291,5 +291,13 @@ signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atr
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
+# Layout pictures of the signed-off layouts, for the README and run records
+.PHONY: pictures
+pictures: $(LAYOUT_solve_part)/final.odb $(LAYOUT_atria_ics)/final.odb
+	openroad -python -exit -threads $(THREADS) scripts/layout_picture.py --db $(LAYOUT_solve_part)/final.odb \
+		--png runs/pictures/solve_part_routed.png
+	openroad -python -exit -threads $(THREADS) scripts/layout_picture.py --db $(LAYOUT_atria_ics)/final.odb \
+		--png runs/pictures/atria_ics_routed.png
+
 include ci.mk
 -include scripts/checks.mk

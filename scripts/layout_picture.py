@@ -1,4 +1,4 @@
-"""Small PNG of a level's database: die, macros, cells, buffers and fill.
+"""Small PNG of a level's database: die, partitions, SRAMs, cells, buffers, fill and pins.
 
 Run as: openroad -python -exit scripts/layout_picture.py --db X.odb --png X.png
 """
@@ -28,14 +28,23 @@ colors = {
     "cell": (224, 128, 48),
     "buffer": (64, 160, 64),
     "fill": (225, 225, 225),
+    "partition pin": (208, 0, 0),
+    "port": (32, 32, 32),
+}
+
+# Each of the top's SRAMs in a colour of its own, so the data flow can be read
+sram_colors = {
+    "RM_IHPSG13_1P_64x64_c2_bm_bist": (0, 160, 160),
+    "RM_IHPSG13_1P_256x32_c2_bm_bist": (144, 64, 192),
+    "RM_IHPSG13_2P_256x32_c2_bm_bist": (200, 48, 144),
 }
 
 
-def paint(box, color):
+def paint(box, color, least=1):
     left = int((box.xMin() - die.xMin()) * scale)
-    right = max(left + 1, int((box.xMax() - die.xMin()) * scale))
+    right = max(left + least, int((box.xMax() - die.xMin()) * scale))
     top = int((die.yMax() - box.yMax()) * scale)
-    bottom = max(top + 1, int((die.yMax() - box.yMin()) * scale))
+    bottom = max(top + least, int((die.yMax() - box.yMin()) * scale))
     for row in range(max(0, top), min(height, bottom)):
         line = pixels[row]
         for column in range(max(0, left), min(width, right)):
@@ -59,7 +68,24 @@ for order in ("fill", "cell", "buffer", "macro"):
     for instance in block.getInsts():
         if instance.isPlaced() and kind_of(instance) == order:
             box = instance.getBBox()
-            paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), colors[order])
+            color = sram_colors.get(instance.getMaster().getName(), colors[order])
+            paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), color)
+
+# Signal pins of hardened blocks, then the level's own ports
+for instance in block.getInsts():
+    master = instance.getMaster()
+    if not master.isBlock() or master.getName() in sram_colors or master.getName().startswith("RM_IHPSG13_"):
+        continue
+    for iterm in instance.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), colors["partition pin"], 3)
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    box = bterm.getBBox()
+    paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), colors["port"], 3)
 
 # Die frame
 for row in (0, height - 1):

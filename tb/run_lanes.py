@@ -43,10 +43,13 @@ def build(rtl, work, threads):
     sources = [rtl / "ics_pkg.sv"] + sorted(p for p in rtl.glob("*.sv") if p.name != "ics_pkg.sv")
     sources += [kit / name for name in SRAM_MODELS]
     sources += [ROOT / name for name in BENCH_FILES]
+    # The bench's main process becomes one C++ function of 100,000 lines,
+    # which takes 8 minutes at -O1 and under one at -O0, and the workload
+    # runs in seconds either way
     command = [
         "verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "atria_tb",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "+define+FUNCTIONAL", "--timescale", "1ns/1ps",
-        "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+        "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O1",
         "--Mdir", str(work / "obj"),
     ] + [str(s) for s in sources]
     log = work / "build.log"
@@ -92,8 +95,7 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         return run_workload(build(copy_rtl(lanes, work), work, args.threads), work, args.limit)
 
-    # Each lane count is built and run at once, since the C++ build of the
-    # bench's main process is one long compile that no thread count splits
+    # Each lane count is built and run at once
     with ThreadPoolExecutor(max_workers=len(args.lanes)) as pool:
         runs = {lanes: pool.submit(run, lanes) for lanes in args.lanes}
 
