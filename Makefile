@@ -25,7 +25,7 @@ BLACKBOXES_atria_ics := solve_part
 # the placed partition serve the early checks of the top's constraints.
 VIEWS_solve_part :=
 PART_VIEWS := $(addprefix $(OUT_ROOT)/solve_part/solve_part,.lef _slow.lib _typ.lib _fast.lib)
-PART_FINAL := $(OUT_ROOT)/solve_part/final
+PART_FINAL := $(OUT_ROOT)/solve_part/eco/final
 PART_FINAL_VIEWS := $(addprefix $(PART_FINAL)/solve_part,.lef _slow.lib _typ.lib _fast.lib)
 VIEWS_atria_ics := $(PART_FINAL_VIEWS)
 VIEW_ENV_solve_part :=
@@ -196,7 +196,7 @@ GDS_atria_ics := $(PART_FINAL)/solve_part.gds $(addprefix $(SRAM_DIR)/gds/,$(add
 
 # The layout that GDS, sign-off and hand-off read: the partition's as
 # routed, the top's after its ECO
-LAYOUT_solve_part := $(OUT_ROOT)/solve_part
+LAYOUT_solve_part := $(OUT_ROOT)/solve_part/eco
 LAYOUT_atria_ics := $(OUT_ROOT)/atria_ics/eco
 
 define finish_rules
@@ -270,12 +270,29 @@ $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/slow.spef $(ECO)/fast
 	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(ECO_CLOCK)/final.odb ECO_DIR=$(ECO) $(OPENROAD) flow/eco.tcl,$(OUT_ROOT)/atria_ics/logs/eco.log)
 	@grep -E "^eco" $(OUT_ROOT)/atria_ics/logs/eco.log
 
+# ECO of the routed partition: hold and capacitance repair on its extracted
+# parasitics. The first make signoff from an empty build missed hold by
+# 13 ps at two bank inputs, which global routing had repaired to 0.05 ns.
+PART_ECO := $(LAYOUT_solve_part)
+.PHONY: eco-solve_part
+eco-solve_part: $(PART_ECO)/final.odb
+$(PART_ECO)/slow.spef $(PART_ECO)/fast.spef &: LEVEL := solve_part
+$(PART_ECO)/slow.spef $(PART_ECO)/fast.spef &: $(OUT_ROOT)/solve_part/final.odb flow/eco_extract.tcl
+	$(call logged,env $(solve_part_ENV) ECO_INPUT=$< ECO_DIR=$(PART_ECO) CORNER=slow $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/solve_part/logs/eco_extract_slow.log)
+	$(call logged,env $(solve_part_ENV) ECO_INPUT=$< ECO_DIR=$(PART_ECO) CORNER=fast $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/solve_part/logs/eco_extract_fast.log)
+$(OUT_ROOT)/solve_part/eco.sha: FORCE
+	$(call stamp,$(COMMON) flow/settings_solve_part.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl constraints/solve_part.sdc)
+$(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_ECO)/final.v &: LEVEL := solve_part
+$(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_ECO)/final.v &: $(PART_ECO)/slow.spef $(PART_ECO)/fast.spef $(OUT_ROOT)/solve_part/eco.sha
+	$(call logged,env $(solve_part_ENV) ECO_INPUT=$(OUT_ROOT)/solve_part/final.odb ECO_DIR=$(PART_ECO) $(OPENROAD) flow/eco.tcl,$(OUT_ROOT)/solve_part/logs/eco.log)
+	@grep -E "^eco" $(OUT_ROOT)/solve_part/logs/eco.log
+
 # Views of the routed partition for the top, one corner a session
 $(PART_FINAL_VIEWS) &: LEVEL := solve_part
-$(PART_FINAL_VIEWS) &: $(OUT_ROOT)/solve_part/final.odb flow/views_final.tcl flow/clock_report.tcl constraints/solve_part.sdc
-	$(call logged,env $(solve_part_ENV) CORNER=slow $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_slow.log)
-	$(call logged,env $(solve_part_ENV) CORNER=typ $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_typ.log)
-	$(call logged,env $(solve_part_ENV) CORNER=fast $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_fast.log)
+$(PART_FINAL_VIEWS) &: $(PART_ECO)/final.odb flow/views_final.tcl flow/clock_report.tcl constraints/solve_part.sdc
+	$(call logged,env $(solve_part_ENV) OUT=$(PART_ECO) CORNER=slow $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_slow.log)
+	$(call logged,env $(solve_part_ENV) OUT=$(PART_ECO) CORNER=typ $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_typ.log)
+	$(call logged,env $(solve_part_ENV) OUT=$(PART_ECO) CORNER=fast $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_fast.log)
 $(PART_FINAL)/solve_part.gds: $(OUT_ROOT)/solve_part/final.gds
 	@mkdir -p $(@D)
 	cp $< $@

@@ -68,7 +68,7 @@ $(TOP_FINAL_VIEWS) &: $(ECO)/final.odb flow/views_final.tcl constraints/atria_ic
 # Stand-alone constraints of each level and mode, written from the routed
 # database with the parasitics of every corner
 HANDOFF_DB_atria_ics := $(ECO)/final.odb
-HANDOFF_DB_solve_part := $(OUT_ROOT)/solve_part/final.odb
+HANDOFF_DB_solve_part := $(LAYOUT_solve_part)/final.odb
 HANDOFF_VIEWS_atria_ics := $(TOP_FINAL)
 HANDOFF_VIEWS_solve_part := $(PART_FINAL)
 HANDOFF_VIEW_FILES_atria_ics = $(TOP_FINAL_VIEWS)
@@ -88,10 +88,10 @@ $(foreach level,atria_ics solve_part,$(foreach mode,func shift,$(eval $(call han
 # Pin assignment of both levels, and the partition's pins in its four places
 HANDOFF_PINS := $(TOP_FINAL)/atria_ics_pins.def $(TOP_FINAL)/atria_ics_pins.csv $(TOP_FINAL)/solve_part_placements.csv \
 	$(PART_FINAL)/solve_part_pins.def $(PART_FINAL)/solve_part_pins.csv
-$(HANDOFF_PINS) &: $(ECO)/final.odb $(OUT_ROOT)/solve_part/final.odb scripts/handoff_pins.py
+$(HANDOFF_PINS) &: $(ECO)/final.odb $(LAYOUT_solve_part)/final.odb scripts/handoff_pins.py
 	@mkdir -p $(HANDOFF_LOGS)
 	@openroad -python -exit -threads $(THREADS) scripts/handoff_pins.py --top-db $(ECO)/final.odb \
-		--part-db $(OUT_ROOT)/solve_part/final.odb --top-out $(TOP_FINAL) --part-out $(PART_FINAL) \
+		--part-db $(LAYOUT_solve_part)/final.odb --top-out $(TOP_FINAL) --part-out $(PART_FINAL) \
 		> $(HANDOFF_LOGS)/pins.log 2>&1 || { tail -25 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	@grep "^handoff pins" $(HANDOFF_LOGS)/pins.log
 
@@ -107,7 +107,7 @@ handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) 
 	@mkdir -p $(HANDOFF)/reports/flat_timing
 	cp $(OUT_ROOT)/atria_ics/final.gds $(HANDOFF)/atria_ics.gds
 	cp $(ECO)/final.v $(HANDOFF)/atria_ics.v
-	cp $(OUT_ROOT)/solve_part/final.v $(HANDOFF)/solve_part.v
+	cp $(LAYOUT_solve_part)/final.v $(HANDOFF)/solve_part.v
 	cp $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds $(HANDOFF)/
 	cp $(TOP_FINAL)/atria_ics_*.spef $(PART_FINAL)/solve_part_*.spef $(HANDOFF)/
 	cp $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF)/
@@ -116,7 +116,7 @@ handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) 
 	$(PYTHON) scripts/handoff_check_sdc.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS)/sdc \
 		$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDCS)))
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --top-db $(ECO)/final.odb \
-		--part-db $(OUT_ROOT)/solve_part/final.odb --top-views $(TOP_FINAL) --part-views $(PART_FINAL) \
+		--part-db $(LAYOUT_solve_part)/final.odb --top-views $(TOP_FINAL) --part-views $(PART_FINAL) \
 		--top-signoff $(OUT_ROOT)/signoff-atria_ics --part-signoff $(OUT_ROOT)/signoff-solve_part
 
 # The SDC check must fail on a missing port and on constraints that still

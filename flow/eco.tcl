@@ -1,10 +1,12 @@
-# ECO on the routed top: hold and capacitance repair on extracted parasitics
+# ECO on a routed level: hold and capacitance repair on extracted parasitics
 #
-# The top's first routed run at the frozen outline missed hold by up to
-# 0.108 ns at slow on the partitions' returns into u_collect (21 endpoints),
-# which the global-route estimate had held at +0.15 ns, and three SRAM data
-# outputs drove up to 85.5 fF against their 64 fF limit. The repair runs on
-# the extracted parasitics of both corners, after the clock trim.
+# Global routing moves hold at the SRAM inputs and on long nets by up to
+# 0.1 ns before detailed routing and extraction. The top's first routed run
+# at the frozen outline missed hold by up to 0.108 ns at slow on the
+# partitions' returns into u_collect, and three SRAM data outputs drove up
+# to 85.5 fF against their 64 fF limit. The partition's first build from an
+# empty folder missed by 13 ps at two bank inputs. The repair runs on the
+# extracted parasitics of both corners, after the top's clock trim.
 # Hold margin on the extracted parasitics, for the difference from sign-off's
 # own extraction
 set eco_hold_margin 0.05

@@ -19,7 +19,7 @@ CHECK_LABEL ?= dry run on $(CHECK_DRY_STAGE).odb
 CHECK_INPUTS := check-dry-run-views
 else
 CHECK_TOP_NETLIST ?= $(LAYOUT_atria_ics)/final.v
-CHECK_PART_NETLIST ?= $(OUT_ROOT)/solve_part/final.v
+CHECK_PART_NETLIST ?= $(LAYOUT_solve_part)/final.v
 check_top_spef = $(OUT_ROOT)/atria_ics/$(1).spef
 check_part_spef = $(OUT_ROOT)/solve_part/$(1).spef
 CHECK_LABEL ?=

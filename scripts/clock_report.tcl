@@ -16,7 +16,7 @@ proc require {path what} {
 
 set corners [env_or CORNERS {slow typ fast}]
 set top_netlist [require [env_or TOP_NETLIST build/atria_ics/final.v] "top netlist"]
-set part_netlist [require [env_or PART_NETLIST build/solve_part/final.v] "partition netlist"]
+set part_netlist [require [env_or PART_NETLIST build/solve_part/eco/final.v] "partition netlist"]
 set sdc [require [env_or SDC constraints/atria_ics.sdc] "SDC"]
 set insertion_limit [env_or INSERTION_LIMIT 5.1]
 set skew_limit [env_or SKEW_LIMIT 0.8]

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-part_views = "build/solve_part/final"
+part_views = "build/solve_part/eco/final"
 
 [files]
 synth = "build/atria_ics/synth.v"

@@ -5,7 +5,7 @@ patience = 2
 
 [files]
 synth = "build/solve_part/synth.v"
-odb = "build/solve_part/final.odb"
+odb = "build/solve_part/eco/final.odb"
 gds = "build/solve_part/final.gds"
 
 # Port budgets, derived in the budgets section of the specification

@@ -85,7 +85,7 @@ def run(command, log, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", type=Path, default=ROOT / "build/atria_ics/final.v")
-    parser.add_argument("--part-netlist", type=Path, default=ROOT / "build/solve_part/final.v")
+    parser.add_argument("--part-netlist", type=Path, default=ROOT / "build/solve_part/eco/final.v")
     parser.add_argument("--top-log", type=Path, default=ROOT / "build/atria_ics/logs/place.log")
     parser.add_argument("--part-log", type=Path, default=ROOT / "build/solve_part/logs/place.log")
     parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings_atria_ics.tcl")
