@@ -10,6 +10,7 @@
 # Hold margin on the extracted parasitics, for the difference from sign-off's
 # own extraction
 set eco_hold_margin 0.05
+set eco_setup_margin 0.2
 
 read_db $::env(ECO_INPUT)
 source $::env(FLOW_DIR)/common.tcl
@@ -32,7 +33,63 @@ report_check_types -max_capacitance -max_slew -violators
 source $::env(FLOW_DIR)/eco_route.tcl
 eco_begin
 
+# SRAM outputs
+# An SRAM data output may drive 64 fF. repair_design buffers a long output
+# net at a distance, which leaves the wire from the pin: on the top's first
+# build from an empty folder two outputs still read 70 and 73 fF at sign-off,
+# each with one buffer 264 um away. Every SRAM output over 40 fF on the
+# extraction gets a buffer beside its pin instead.
+set sram_output_limit 4.0e-14
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set load_capacitance [sta::Net_capacitance $net [sta::cmd_scene] max]
+    if {$load_capacitance <= $sram_output_limit} {
+        continue
+    }
+    set driver [sta::sta_to_db_pin $pin]
+    set db_net [$driver getNet]
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        if {$iterm ne $driver} {
+            lappend loads $iterm
+        }
+    }
+    set name sram_output_buffer_[incr index]
+    set inst [odb::dbInst_create $block $buffer $name]
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        set x [[$driver getBBox] xCenter]
+        set y [[$driver getBBox] yCenter]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    foreach bterm [$db_net getBTerms] {
+        $bterm disconnect
+        $bterm connect $output
+    }
+    [$inst findITerm A] connect $db_net
+    [$inst findITerm X] connect $output
+    puts [format "eco: %s drove %.1f fF, now a buffer beside it" [get_full_name $pin] [expr {$load_capacitance * 1e15}]]
+}
+puts "eco: $index SRAM outputs buffered at their pins"
+
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup by sizing only, since new buffers would move routed neighbours. The
+# top's first build from an empty folder signed off at +0.075 ns, on a path
+# through weak gates on long nets (a sg13g2_nand3_1 into 110 fF).
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 eco_finish eco $eco_dir

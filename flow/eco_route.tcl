@@ -22,7 +22,10 @@ proc eco_finish {name out_dir} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $::eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        # Resized cells move as new ones do
+        set before [$inst getName]
+        if {[dict exists $::eco_before $before] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $::eco_before $before] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
