@@ -415,8 +415,7 @@ change only on that side's clock.
   ring reset itself. A command that the core had executed is completed
   normally: its acknowledge falls, and it is never repeated. After its reset,
   the ring side waits three cycles before it accepts an update, so that its
-  synchronized acknowledge is true. An update in those cycles is ignored like
-  one to a busy mailbox, and mailbox busy reads 1.
+  synchronized acknowledge is true.
 * A core reset clears the acknowledge. After the reset the core waits three
   cycles for its synchronized request to settle. A request that is still high
   then was raised before the reset, so the core acknowledges it without
@@ -427,6 +426,18 @@ change only on that side's clock.
 
 Both dropped bits are sticky and cleared by the clear-status command. Every
 command is also idempotent, so software can reissue a dropped one.
+
+Leaving a ring reset takes a fixed number of ``ring_clk`` edges. We number
+the rising edges at which ``ring_rst_n`` is high from 1, starting after its
+last low. The ring reset synchronizer releases the ring side at edge 2, so at
+edges 1 and 2 every segment and the mailbox are still in reset, and
+``ring_in``, ``ring_capture`` and ``ring_update`` have no effect. From edge 3
+on the segments capture, update and shift as usual. Edges 3, 4 and 5 are the
+mailbox's three settle cycles. In them mailbox busy reads 1 and an update is
+ignored like one to a busy mailbox, so update dropped is set unless the
+command code is 0. An update at edge 6 or later is taken normally. For
+example, with ``ring_in`` held high at edges 1 to 4 and no capture or update,
+exactly two ones enter the top segment, at edges 3 and 4.
 
 Status crossings
 ----------------
@@ -468,7 +479,8 @@ alone                     synchronizers are cleared. Configuration,
 No port accepts a transfer while the logic behind it is in reset:
 ``me_ready`` is low during a core reset and until the flush after it has ended
 and the fallback is ready, and ``ring_update`` is ignored during a ring reset
-and for three cycles after it.
+and at the first five rising edges of ``ring_clk`` after it (see Resets and
+the mailbox).
 
 Clocks, scan and modes
 ======================

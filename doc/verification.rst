@@ -61,6 +61,13 @@ first write polls mailbox busy. Other commands poll it too. Status bits cross
 through synchronizers, so a read starts four ring cycles after the event it
 is meant to see.
 
+The bench also keeps a model of the ring's 128 bits, which follows the
+specification's rules for shift, update and capture and its count of edges
+after a ring reset. Every bit that leaves ``ring_out`` is compared with the
+model, except bits that a capture loaded, because the bench does not predict
+status bit by bit. A ring reset makes every bit a known 0, so the long runs of
+configuration commands are checked bit for bit as they pass through the ring.
+
 Steps are driven on the falling edge of ``clk`` and every port is sampled on
 the rising edge. At each accepted step the bench records the state, currents,
 the output shift in force and the lookup outcome that its own copy of the tag
@@ -116,7 +123,8 @@ Runs
 
 Each run brings the design up from reset as above. The workload run applies
 ``ring_clk`` at 40 ns, the others at 20 ns to shorten configuration. Together
-they take about 14 s of simulation at four lanes. The same runs also pass
+they simulate about 7.7 ms and take 7 to 15 s of wall time at four lanes,
+depending on the load of the machine. The same runs also pass
 with ``MAC_LANES`` at 2 and 8.
 
 ================  ==========================================================  ============
@@ -152,10 +160,14 @@ core_reset        A core reset in mid traffic with results buffered, then a   R3
                   recovery sequence ends, and the first step taken must be
                   solved from a complete slot 0 with the reset shift of 0.
 ring_reset        Three ring resets in sustained traffic, each followed by    ring reset
-                  an update in the first three ring cycles (one carrying a    alone
-                  partly shifted fallback-build code). Traffic keeps its
-                  interval, no build starts, configuration and counts are
-                  unchanged, and a set-shift command afterwards works.
+                  an update at edge 1, 2 or 3 after the release (two with a   alone, edges
+                  bit shifted in at edge 1 or 2). None has any effect and     after a ring
+                  update dropped stays clear. Then ``ring_in`` high at edges  reset
+                  1 to 4 must put exactly two ones into the ring, a
+                  set-shift code updated at edge 5 must be ignored and set
+                  update dropped, and the same code updated at edge 6 must
+                  run. Traffic keeps its interval, no build starts, counts
+                  are unchanged, and a set-shift command afterwards works.
 mailbox_reset     A ring reset just after the core took a fallback build (it  R4, core
                   runs exactly once, with command dropped clear). Ring        reset alone
                   resets 0.5 ns, 1.2 and 1.8 clk cycles after a stamp-write
@@ -206,10 +218,12 @@ mixed_random      Random states, currents, gaps and ``ob_ready``, with        ge
                   random output shifts set through the ring, rebuilds held
                   off so that every outcome is fixed.
 extremes          Build saturation, coefficient saturation and a negative     saturation,
-                  pivot, with output shifts 0, 31 and 12 and full-scale       pivot fault
-                  currents. Checks the sticky pivot fault and its clearing,
-                  the partitions' saturation counts, and a flush during a
-                  fallback build (both complete).
+                  pivot, with output shifts 0, 31 and 12 and full-scale       pivot fault,
+                  currents. 1,040 steps that saturate all four partitions at  saturation
+                  shift 0 carry every saturation count past 1,024. Checks     count past
+                  the sticky pivot fault and its clearing, the partitions'    1,024
+                  saturation counts, and a flush during a fallback build
+                  (both complete).
 ================  ==========================================================  ============
 
 Protocol model counterexamples
@@ -271,11 +285,16 @@ Mutants
 =======
 
 ``signoff`` draws 30 mutants over all modules and 20 in control logic, and a
-mutant is caught when some run fails. With the runs above the default draw
-catches 28 of 30 and 20 of 20, and the draw of ``--seed 2`` catches 26 of 30
-and 19 of 20. The survivors below change nothing that the ports can show, or
-nothing that the specification fixes, but their proof did not finish in the
-minute that ``signoff`` allows.
+mutant is caught when some run fails. With the runs above the top's default
+draw catches 28 of 30 and 20 of 20, and its draw of ``--seed 2`` catches 27
+of 30 and 19 of 20. The partition's own draw catches 27 of 30 and 18 of 20.
+
+Top level
+---------
+
+The survivors below change nothing that the ports can show, or nothing that
+the specification fixes, but their proof did not finish in the minute that
+``signoff`` allows.
 
 =============================================  ================================================
 Survivor                                       Why no test at the ports reaches it
@@ -295,10 +314,6 @@ Survivor                                       Why no test at the ports reaches 
 ``part_port``'s refill buffer                  own address whenever the bank is free, until
                                                the next word replaces it. Reads see the same
                                                data.
-Ring reset synchronizer's first stage never    The ring side leaves reset one ring cycle
-reset                                          earlier. The specification lets it ignore
-                                               updates for three cycles after a ring reset and
-                                               says nothing about the cycles after those.
 ``partial_low[6]`` stuck at 1 in the           Forcing it only sets bit 6 of the sum, which
 Gauss-Jordan product                           lies below the rounding bit and never carries
                                                into the result.
@@ -307,24 +322,71 @@ tag request                                    runs, and ``flush_start`` comes o
                                                runs.
 =============================================  ================================================
 
-The partition's own sign-off draw (``signoff-solve_part-5``) catches 27 of
-30 and 17 of 20. Its survivors have no better test yet and stay open; the
-second column says only what each mutant changes, not a proof that no port
-can show it.
+The first stage of the ring reset synchronizer, never reset, makes the ring
+side leave reset one edge early. It survived while the specification left
+the edges after a ring reset open. The specification now counts them, and
+ring_reset catches the mutant three ways: a bit shifted in at edge 2 turns
+the update at edge 3 into a fallback-build code that sets update dropped, the
+bits of edges 1 to 4 put three ones into the ring instead of two, and the
+set-shift code updated at edge 5 runs.
+
+Partition
+---------
+
+The partition is tested where it stands, so its mutants are judged at the
+top's ports and ring. The saturation count now has a test. The other five
+survivors of its draw stay, for the reasons below. These are our reasoning,
+not a proof. The proof in ``signoff`` works on the partition alone, with
+free inputs and the SRAMs cut out, and there the port gate, both word gates
+and the bank 0 read do change the outputs. We also ran all twelve runs on
+hand-edited copies of the RTL with the port registers' gate always open, all
+four word gates always open (which covers both word-gate survivors) and bank
+0 reading on the last stream step, and every run passed, as the reasoning
+predicts.
 
 =============================================  ================================================
-Survivor (partition draw)                      What it changes
+Survivor (partition draw)                      Outcome
 =============================================  ================================================
-``port.port_gate.enable`` stuck at 1           the port registers' clock gate never closes
-``ring.count_sync.q`` never reset              the ring side's count synchronizer starts
-                                               unknown after a ring reset
-``row_gate.test_enable`` inverted at the       a bank word gate's test enable is high in
-bank word gate                                 functional mode, so that gate never closes
-``g_bank[3].bank.read_done`` stuck at 1        bank 3 reports its read done every cycle
-``saturation_count[10]`` stuck at 0 in its     the saturation count loses bit 10 of its
-increment                                      increment
-``stream_step != LAST_STEP`` stuck at 1 in     bank 0 reads on the last stream step as well
-bank 0's read
+``saturation_count[10]`` stuck at 0 in its     Caught by extremes, whose 1,040 steps that
+increment                                      saturate all four partitions take every count
+                                               past 1,024 (1,262 to 1,269 right after them).
+``port.port_gate.enable`` stuck at 1           Survives. The top's broadcast register loads
+                                               only in the cycle in which it raises
+                                               ``sv_start``, so ``sv_slot``, ``sv_shift`` and
+                                               ``sv_current`` hold between starts and the extra
+                                               loads take the values already held. Only a
+                                               driver that changed them between starts could
+                                               see the difference, and the top is never one.
+``ring.count_sync.q`` never reset              Survives. The partition's ring reset comes from
+                                               the top's reset synchronizer, so it is still
+                                               active at edges 1 and 2 after ``ring_rst_n``
+                                               rises. At those edges the flop loads the first
+                                               stage, which the reset holds at 0, so it leaves
+                                               reset at 0 as in the design. No capture can see
+                                               it earlier, because the segment is in reset too.
+``row_gate.test_enable`` inverted at bank 2's  Survives. The word register then loads in every
+word gate                                      cycle instead of the cycle after each read. The
+                                               macro output changes only on a read, and the
+                                               register loads in the cycle after every read
+                                               either way, so a lane always sees the same word.
+                                               A core reset between a read and that load
+                                               leaves a different stale word, but every solve
+                                               reads each of its words before using it.
+``g_bank[3].bank.read_done`` stuck at 1        Survives for the same reason. ``read_done``
+                                               only opens bank 3's word gate.
+``stream_step != LAST_STEP`` stuck at 1 in     Survives. Bank 0 then also reads word 0 of the
+bank 0's read                                  same slot at the last stream step. That word
+                                               reaches the register after the last product,
+                                               and the next solve reads its own word 0 before
+                                               its first product. The extra read holds a
+                                               refill word for bank 0 back by one cycle, or
+                                               two when the next solve starts in the cycle
+                                               after, which is within the two cycles that the
+                                               interface allows. The engine sends a partition
+                                               at most one word every four cycles (one
+                                               coefficient per cycle), so no word is
+                                               overwritten in the buffer. Words two cycles
+                                               apart at the partition's pins would show it.
 =============================================  ================================================
 
 The read enable of the tag and bank SRAMs held high during writes passes the
@@ -336,9 +398,10 @@ Not covered
 ===========
 
 ``ob_voltage`` and ``ob_hit`` are not checked while ``ob_valid`` is low, and
-the scan ports are held inactive. Update dropped is not checked after the
-updates that follow a ring reset, because the specification says only that
-they are ignored. A ring reset before the core's first synchronizer stage has
+the scan ports are held inactive. The partitions are tested only where they
+stand, so their pins see only what the top drives. Request fields that change
+between starts and refill words less than four cycles apart to one partition
+are never applied. A ring reset before the core's first synchronizer stage has
 sampled a request loses the command without setting command dropped, since
 neither side can know of it. The bench accepts this for a reset 0.5 ns after
 the update.

@@ -569,6 +569,41 @@ module atria_tb;
     rst_n = 1'b1;
   endtask
 
+  // Ring model, with bit 0 at ring_out and ring_in entering at bit 127. The
+  // bench cannot predict captured status, so a capture marks every bit
+  // unknown and only the bits shifted in after it are checked.
+
+  logic [127:0] ring_bits = '0;
+  logic [127:0] ring_known = '0;
+  int ring_edges = 0;
+
+  always @(negedge ring_rst_n) begin
+    ring_bits = '0;
+    ring_known = '1;
+    ring_edges = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_known[0] && ring_out !== ring_bits[0])
+      fail($sformatf("ring_out is %b, the ring model gives %b", ring_out, ring_bits[0]));
+    if (!ring_rst_n) begin
+      ring_bits = '0;
+      ring_known = '1;
+      ring_edges = 0;
+    end else begin
+      if (ring_edges < RING_FIRST_UPDATE)
+        ring_edges++;
+      if (ring_edges > RING_RESET_EDGES) begin
+        if (ring_capture) begin
+          ring_known = '0;
+        end else if (!ring_update) begin
+          ring_bits = {ring_in, ring_bits[127:1]};
+          ring_known = {1'b1, ring_known[127:1]};
+        end
+      end
+    end
+  end
+
   // Ring master: inputs change on the falling edge of ring_clk
 
   task automatic ring_cycle(logic data, logic capture, logic update);
@@ -584,6 +619,35 @@ module atria_tb;
       ring_cycle(1'b0, 1'b0, 1'b0);
   endtask
 
+  // Ring reset alone. The release shares a falling edge with the inputs for
+  // edge 1, the first rising edge that sees ring_rst_n high.
+  task automatic ring_reset_pulse(logic data, logic update);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in = 1'b0;
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    ring_idle(3);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_in = data;
+    ring_update = update;
+    @(posedge ring_clk);
+  endtask
+
+  // Shifts zeros and counts the ones that leave ring_out
+  task automatic ring_drain(int cycles, output int ones);
+    ones = 0;
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      ones += int'(ring_out);
+      ring_in = 1'b0;
+      ring_capture = 1'b0;
+      ring_update = 1'b0;
+      @(posedge ring_clk);
+    end
+  endtask
+
   // Shifts the upper 43 bits of the top segment
   task automatic ring_shift(logic [2:0] command, logic [7:0] address, logic [31:0] data);
     logic [42:0] word = {command, address, data};
@@ -591,16 +655,20 @@ module atria_tb;
       ring_cycle(word[i], 1'b0, 1'b0);
   endtask
 
+  // Steps accepted from here until the mailbox is seen free may use either shift
+  task automatic shift_sent(int shift);
+    shift_old = shift_now;
+    shift_now = shift;
+    shift_open = 1'b1;
+    shift_window++;
+  endtask
+
   task automatic ring_command(logic [2:0] command, logic [7:0] address, logic [31:0] data);
     ring_shift(command, address, data);
     ring_cycle(1'b0, 1'b0, 1'b1);
     update_cycle = cycle;
-    if (command == CMD_SHIFT) begin
-      shift_old = shift_now;
-      shift_now = int'(data[4:0]);
-      shift_open = 1'b1;
-      shift_window++;
-    end
+    if (command == CMD_SHIFT)
+      shift_sent(int'(data[4:0]));
     @(negedge ring_clk);
     ring_update = 1'b0;
   endtask
@@ -1072,6 +1140,7 @@ module atria_tb;
   task automatic run_ring_reset();
     longint gap_before;
     longint lows;
+    int ones;
     bring_up();
     build(T_A, 1'b0);
     build(T_B, 1'b0);
@@ -1085,22 +1154,11 @@ module atria_tb;
     gap_before = gap_max;
     lows = long_ready_lows;
 
-    // An update in the first ring cycle after the reset, with the segment
-    // cleared, then two with a fallback-build code partly shifted in
+    // Updates at edges 1 to 3 after the release. The first two meet the ring
+    // side still in reset, and the third finds the top segment cleared, so
+    // none of them has any effect.
     for (int variant = 0; variant < 3; variant++) begin
-      @(negedge ring_clk);
-      ring_rst_n = 1'b0;
-      ring_in = 1'b0;
-      ring_update = 1'b0;
-      ring_capture = 1'b0;
-      ring_idle(3);
-
-      // The release and the first cycle's inputs share one falling edge
-      @(negedge ring_clk);
-      ring_rst_n = 1'b1;
-      ring_update = (variant == 0);
-      ring_in = (variant == 1);
-      @(posedge ring_clk);
+      ring_reset_pulse(variant == 1, variant == 0);
       if (variant == 1)
         ring_cycle(1'b0, 1'b0, 1'b1);
       if (variant == 2) begin
@@ -1109,6 +1167,42 @@ module atria_tb;
       end
       ring_idle(6);
     end
+    read_status();
+    expect_status(ST_UPDATE_DROPPED, 1'b0, "update dropped");
+
+    // ring_in high at edges 1 to 4. Only the bits of edges 3 and 4 enter.
+    ring_reset_pulse(1'b1, 1'b0);
+    repeat (3)
+      ring_cycle(1'b1, 1'b0, 1'b0);
+    ring_drain(132, ones);
+    if (ones != 2)
+      fail($sformatf("%0d ones left the ring after ring_in was high at edges 1 to 4 after a ring reset, 2 expected",
+                     ones));
+
+    // Set output shift 0, shifted in at edges 3 and 4 and updated at edge 5
+    // while the mailbox settles, is ignored and dropped
+    ring_reset_pulse(1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b1, 1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b0, 1'b1);
+    read_status();
+    expect_status(ST_UPDATE_DROPPED, 1'b1, "update dropped");
+    expect_status(ST_MAILBOX_BUSY, 1'b0, "mailbox busy");
+
+    // The same command shifted in at edges 3 to 5 and updated at edge 6 runs
+    ring_reset_pulse(1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b1, 1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b0, 1'b1);
+    update_cycle = cycle;
+    shift_sent(0);
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    wait_mailbox();
+    expect_status(ST_UPDATE_DROPPED, 1'b0, "update dropped");
 
     // A good command after
     set_shift(10);
@@ -1294,10 +1388,7 @@ module atria_tb;
     command(3'd7, 8'd0, 32'd9);
 
     // A ring reset keeps the shift
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    ring_idle(3);
-    ring_rst_n = 1'b1;
+    ring_reset_pulse(1'b0, 1'b0);
     ring_idle(5);
 
     set_shift(14);
@@ -1669,6 +1760,34 @@ module atria_tb;
     hold_rebuilds();
     for (int i = 0; i < 4; i++)
       offer(T_ZERO, I_MAX + i);
+
+    // Sustained steps that saturate all four partitions at shift 0 carry
+    // every saturation count past 1,024
+    begin
+      int pool_tables [$];
+      int pool_currents [$];
+      int tables [4] = '{T_BUILD_SAT, T_COEF_SAT, T_PIVOT_FAULT, T_ZERO};
+      foreach (tables[t])
+        for (int current = I_MAX; current <= I_MIN; current++) begin
+          logic [3:0] saturated;
+          void'(model_solve(tables[t] == T_ZERO ? fallback_table : tables[t], currents[current], 0, saturated));
+          if (&saturated) begin
+            pool_tables.push_back(tables[t]);
+            pool_currents.push_back(current);
+          end
+        end
+      if (pool_tables.size() == 0)
+        fail("vector roles: no step saturates all four partitions at shift 0");
+      for (int i = 0; i < SATURATED_SOLVES && pool_tables.size() > 0; i++)
+        offer(pool_tables[i % pool_tables.size()], pool_currents[i % pool_tables.size()]);
+      wait_quiet(SATURATED_SOLVES * SOLVE_CYCLES + 2000);
+      check_counts();
+      for (int p = 0; p < 4; p++)
+        if (saturations_seen[p] <= 1024)
+          fail($sformatf("bench: partition %0d saturated in only %0d solves", p, saturations_seen[p]));
+      $display("saturation counts %0d %0d %0d %0d", status_part[0], status_part[1], status_part[2], status_part[3]);
+    end
+
     for (int shift = 0; shift < 32; shift += 31) begin
       set_shift(shift);
       for (int i = 0; i < 8; i++) begin

@@ -15,6 +15,15 @@ package atria_tb_pkg;
   // A flush is 64 tag writes and a few cycles around them
   localparam int FLUSH_LOW_MAX = 80;
 
+  // Edges of ring_clk after a ring reset, counted while ring_rst_n is high.
+  // The ring side is still in reset at the first two and takes an update
+  // from the sixth.
+  localparam int RING_RESET_EDGES = 2;
+  localparam int RING_FIRST_UPDATE = 6;
+
+  // Enough saturated solves to carry every partition's count past bit 10
+  localparam int SATURATED_SOLVES = 1040;
+
   // Vector files
   localparam int CONFIG_WORDS = 232;
   localparam int TABLES = 28;
