@@ -308,6 +308,21 @@ signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atr
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
+# The kit's antenna deck made stricter, so that a driver joined only through
+# a higher metal counts as no protection, on the top's GDS. signoff's antenna
+# check and the kit's own deck pass such nets. This is a report with no
+# verdict: it lists each net and its ratio, and takes about half an hour.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT := $(OUT_ROOT)/antenna_strict
+.PHONY: antenna-strict
+antenna-strict: $(OUT_ROOT)/atria_ics/final.gds
+	@mkdir -p $(ANTENNA_STRICT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$< -rd topcell=atria_ics \
+		-rd report=$(ANTENNA_STRICT)/atria_ics.lyrdb > $(ANTENNA_STRICT)/klayout.log 2>&1
+	$(PYTHON) scripts/antenna_report.py $(ANTENNA_STRICT)/atria_ics.lyrdb
+
 # Layout pictures of the signed-off layouts, for the README and run records
 .PHONY: pictures
 pictures: $(LAYOUT_solve_part)/final.odb $(LAYOUT_atria_ics)/final.odb

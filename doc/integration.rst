@@ -78,13 +78,30 @@ Clocks and resets
 =================
 
 ``clk`` runs at up to 115 MHz and ``ring_clk`` at up to 25 MHz, unrelated to
-each other. The block builds its own trees from the ``clk`` and ``ring_clk``
-pins on the south edge. The block's own insertion from the ``clk`` pin to
-every flip-flop and SRAM is budgeted at 5.1 ns with 0.8 ns of skew, and
-measures 3.29 to 4.02 ns at the slow corner (1.38 to 1.73 ns at fast), so
-the chip's tree should deliver ``clk`` to the pin that much ahead of the
-logic that exchanges data with the block, or time those ports with the
-block's views.
+each other. Both enter on the south edge, in the channel between ``u_part2``
+and ``u_part3``. The block builds its own trees from these pins. The four
+partition clock pins are driven by a branch of their own from the middle of
+the band, and the top's tree is balanced against the partitions' internal
+latency. The chip's tree therefore sees one clock pin per clock, with the
+insertion below from the pin to every flip-flop and SRAM clock pin of both
+levels (flat clock report of run ``flat-5``, commit dd96d8e):
+
+==============  ==========  ===================  ==========
+Clock           Corner      Insertion, ns        Skew, ns
+==============  ==========  ===================  ==========
+``clk``         slow        2.234 to 2.776       0.543
+``clk``         typical     1.390 to 1.798       0.408
+``clk``         fast        0.931 to 1.244       0.313
+``ring_clk``    slow        0.986 to 1.407       0.421
+``ring_clk``    typical     0.608 to 0.910       0.302
+``ring_clk``    fast        0.399 to 0.629       0.230
+==============  ==========  ===================  ==========
+
+The budget is 5.1 ns of insertion and 0.8 ns of skew. The chip's tree should
+deliver ``clk`` to the pin early by the block's mean insertion, so that the
+block's registers are clocked with the logic that exchanges data with it.
+Its port budgets count from that mean arrival. Alternatively the ports can
+be timed with the block's Liberty views, which carry the insertion.
 
 Both resets are active low and may be asserted at any time without a clock.
 Each is released inside the block through a two-flop synchronizer on its own
@@ -95,21 +112,80 @@ changes no configuration and does not disturb traffic.
 Port timing
 ===========
 
-Budgets count from the mean clock arrival at the registers inside the block.
-Inputs from the model engine (``me_*``) and ``ob_ready`` may arrive up to
-3.5 ns after the clock edge, and outputs are valid 4.3 ns after it. Ring
-ports have 20 ns either way. Every port is driven by a buffer inside the
-block, and the views assume a drive of ``sg13g2_buf_4`` and a load of 20 fF.
+Budgets count from the mean clock arrival at the registers inside the block,
+and every port is driven by a buffer inside the block. The views and the
+stand-alone constraints assume a drive of ``sg13g2_buf_4`` and a load of
+20 fF on every port.
 
-Floorplan and power
-===================
+=====================================  =========================  ==========
+Ports                                  Budget                     Clock
+=====================================  =========================  ==========
+``me_*`` inputs, ``ob_ready``          arrive by 3.5 ns           ``clk``
+``me_ready``, ``ob_*`` outputs         valid 4.3 ns after         ``clk``
+``ring_*``                             20 ns either way           ``ring_clk``
+``rst_n``, ``ring_rst_n``              asynchronous assertion     none
+``scan_*``                             half the shift period      both
+=====================================  =========================  ==========
 
-The model engine's pins are on the west edge within the middle band, the
-output block's pins on the east edge within the band, and the clock, resets,
-ring and scan pins on the south edge. Signals use Metal1 to Metal5. Supplies
-``VDD`` and ``VSS`` are TopMetal2 straps over the whole block, to be joined
-by the chip's grid. The static IR drop budget of the block is 1.5% of the
-supply a rail at the top plus 1.5% inside a partition.
+Pin assignment
+==============
+
+Pins are on Metal2 to Metal5, 0.2 um wide and 0.8 um deep, on the cells'
+track grid. The model engine's pins (``me_*``) are on the west edge from
+946 to 1,305 um, below the tag SRAM. The output block's pins (``ob_*``) are
+on the east edge from 1,055 to 1,233 um, between the engine's two SRAMs.
+Both alternate between Metal3 and Metal5. Clock, resets, ring and scan pins
+are on the south edge in the channel between the south partitions, on
+Metal2 and Metal4, with ``clk`` in their middle. ``<level>_pins.def`` and
+``<level>_pins.csv`` in the hand-off give every pin's place.
+
+The partition has one pin assignment for all four placements: its 456
+signal pins are in the east half of its south edge in R0, so they face the
+band and lie near the die's vertical centre line in every placement.
+``solve_part_placements.csv`` gives each partition pin's place at the top.
+
+Floorplan, keep-out and supplies
+================================
+
+The block is 3,668.16 x 2,305.80 um (1.591:1), fixed at RTL freeze. Its
+routing uses Metal1 to Metal5 and its supply grid TopMetal1 and TopMetal2,
+so the chip must not route over it. Chip cells and wires should keep
+10 um from its edges, the halo the block keeps around its own macros, so
+that its side pins can be reached on Metal3 and Metal5 and its south pins on
+Metal2 and Metal4.
+
+``VDD`` and ``VSS`` are TopMetal2 straps, 2.2 um wide, running east to west
+over the whole block at a pitch of 75.6 um. They are the block's supply
+pins and end at its west and east edges, where the chip's grid must join
+them, on TopMetal2, with straps of the same width at the same heights or
+wider. Below them, TopMetal1 straps at the same pitch run north to south
+in the band and channels and feed the rails. Each partition's supply pins
+are its own TopMetal1 straps, which the TopMetal2 straps join by vias, and
+the top's SRAMs get a Metal5 grid of their own.
+
+The static IR drop budget is 3% of the supply a rail over both levels,
+shared as 1.5% at the top and 1.5% inside a partition. Sign-off measured
+0.121% at the top and 0.106% in a partition (runs ``signoff-atria_ics-5``
+and ``signoff-solve_part-7``), with every strap held at the supply over its
+length. The chip's grid must therefore
+keep its own drop at the block's straps within the remaining budget of the
+chip.
+
+Power
+=====
+
+Power comes from sign-off's simulation of the testbench's workload on the
+final netlists with extracted parasitics, at 115 MHz and the typical corner
+(runs ``signoff-atria_ics-5`` and ``signoff-solve_part-7``). The workload solves on hits with ``me_valid`` high, which is
+the block's busiest normal operation.
+
+==========================  ===========
+Level                       Power, mW
+==========================  ===========
+``atria_ics`` with its      38.9
+four partitions
+one ``solve_part``          5.86
+==========================  ===========
 
 Software start-up
 =================
@@ -131,8 +207,28 @@ Test
 ====
 
 In scan shift (``scan_en`` and ``scan_mode`` high, both clocks at 25 MHz) the
-block has seven chains. Chains 0 and 1 hold the top's ``clk`` flip-flops,
-chains 2 to 5 the ``clk`` flip-flops of ``u_part0`` to ``u_part3``, and chain
-6 every ``ring_clk`` flip-flop. The resets must be held inactive during
-shift, since the reset synchronizers pass their pins straight through in scan
-mode. The SRAMs have no BIST connection: their BIST inputs are tied off.
+block has seven chains, from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 and
+1 hold the top's ``clk`` flip-flops, chains 2 to 5 the ``clk`` flip-flops of
+``u_part0`` to ``u_part3``, and chain 6 every ``ring_clk`` flip-flop of the
+partitions and then of the top.
+
+======  ==========  ==============================================
+Chain   Length      Flip-flops
+======  ==========  ==============================================
+0, 1    1,518 each  the top's ``clk`` flip-flops
+2 to 5  1,441 each  one partition's ``clk`` flip-flops
+6       417         every ``ring_clk`` flip-flop, partitions first
+======  ==========  ==============================================
+
+The resets must be held inactive during shift, since the reset
+synchronizers pass their pins straight through in scan mode. Clock gates
+are open while ``scan_en`` is high. The SRAMs have no BIST connection: their
+BIST inputs are tied off inside the block and ``A_DLY`` is tied high, so
+the chip's memory test cannot reach them.
+
+Metal fill
+==========
+
+The block is delivered with filler cells in every free site but without
+metal fill, and the kit's density rules were not run on it. The chip's fill
+must bring every layer of the block's area within those rules.

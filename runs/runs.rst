@@ -164,3 +164,91 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - skew 0.737 ns, insertion 4.023 ns
      - Top at the frozen outline
+   * - trial clock branch
+     - 8760b4d with the clock changes
+     - ``atria_ics``
+     - first detailed route from the placement of ``signoff-atria_ics-3``, extracted
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - skew 0.543 ns, insertion 2.692 ns, pins 0.807 to 0.811 ns
+     - Partition clock branch
+   * - clean-1
+     - 8760b4d
+     - both
+     - ``make signoff`` from an empty build: stopped at the top's global route
+     - 
+     - 
+     - 
+     - 87
+     - 
+     - partition as before
+     - Sign-off from an empty build
+   * - signoff-solve_part-6
+     - d0e154c
+     - ``solve_part``
+     - ``make signoff`` from an empty build (clean-2): SIGNOFF FAIL, slack
+     - +0.719
+     - 0
+     - -0.013
+     - 0
+     - 0
+     - utilization 53.7%
+     - Sign-off from an empty build
+   * - signoff-atria_ics-4
+     - d0e154c
+     - ``atria_ics``
+     - ``make signoff`` from an empty build (clean-2): SIGNOFF FAIL, electrical and levels
+     - +0.075
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 2 SRAM outputs at 73 and 70 fF
+     - Sign-off from an empty build
+   * - flat-4
+     - d0e154c
+     - both
+     - flat timing FAIL (hold), clock report, scan shift, reset X check, floorplan targets pass
+     - +0.075
+     - 0
+     - -0.005
+     - 
+     - 
+     - skew 0.539 ns, insertion 2.772 ns
+     - Sign-off from an empty build
+   * - signoff-solve_part-7
+     - dd96d8e
+     - ``solve_part``
+     - ``make signoff`` from an empty build (clean-3): SIGNOFF PASS
+     - +0.719
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - utilization 53.7%
+     - Sign-off from an empty build
+   * - signoff-atria_ics-5
+     - dd96d8e
+     - ``atria_ics``
+     - ``make signoff`` from an empty build (clean-3): SIGNOFF PASS
+     - +0.135
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 467,881 um2 top cells, die 3,668 x 2,306 um
+     - Sign-off from an empty build
+   * - flat-5
+     - dd96d8e
+     - both
+     - flat timing, clock report, scan shift, reset X check, floorplan targets: all pass
+     - +0.135
+     - 0
+     - +0.060
+     - 
+     - 
+     - skew 0.543 ns, insertion 2.776 ns
+     - Sign-off from an empty build

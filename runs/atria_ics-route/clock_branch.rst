@@ -99,15 +99,15 @@ sign-off parasitics, at slow::
     clock     corner  sinks   min ns   max ns  skew ns    pin ns inside ns
     clk       slow    8820    2.150    2.692    0.543     0.787     1.848
 
-===============================  =====================  ==============
-Figure at slow                   ``flat-3``             trial
-===============================  =====================  ==============
-Partition pins                   1.857 to 1.957 ns      0.807 to 0.811
-                                 (after 14 trim stages) (no trim)
-Insertion over both levels       4.023 ns               2.692 ns
-Skew over both levels            0.737 ns               0.543 ns
-Inside a partition               1.840 ns               1.848 ns
-===============================  =====================  ==============
+===============================  ======================  ==============
+Figure at slow                   ``flat-3``              trial
+===============================  ======================  ==============
+Partition pins                   1.857 to 1.957 ns       0.807 to 0.811
+                                 (after 14 trim stages)  (no trim)
+Insertion over both levels       4.023 ns                2.692 ns
+Skew over both levels            0.737 ns                0.543 ns
+Inside a partition               1.840 ns                1.848 ns
+===============================  ======================  ==============
 
 The latency inside a partition did not come in with the sharper edge
 (1.848 ns against the view's 1.706 ns). The partition adds it whatever
