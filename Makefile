@@ -311,7 +311,8 @@ signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atr
 # The kit's antenna deck made stricter, so that a driver joined only through
 # a higher metal counts as no protection, on the top's GDS. signoff's antenna
 # check and the kit's own deck pass such nets. This is a report with no
-# verdict: it lists each net and its ratio, and takes about half an hour.
+# verdict: it lists the gates over the limit with their ratio, and takes
+# about ten minutes on the top.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_STRICT := $(OUT_ROOT)/antenna_strict
 .PHONY: antenna-strict

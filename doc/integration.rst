@@ -70,9 +70,9 @@ the top at slow in ``func`` reads:
 
 ``make handoff-trial`` runs this session for each mode and corner and holds
 the worst setup and hold slack within 2% of the ``clk`` period (0.174 ns)
-of the top's sign-off run. On the build of runs ``signoff-solve_part-5`` and
-``signoff-atria_ics-3`` the largest difference was 0.008 ns, as the record
-Hand-off trial shows.
+of the top's sign-off run. On the build of runs ``signoff-solve_part-7`` and
+``signoff-atria_ics-5`` the largest difference was 0.002 ns (run record
+"Hand-off trial").
 
 Clocks and resets
 =================

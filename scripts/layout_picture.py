@@ -42,8 +42,10 @@ sram_colors = {
 
 def paint(box, color, least=1):
     left = int((box.xMin() - die.xMin()) * scale)
+    left = min(left, width - least)
     right = max(left + least, int((box.xMax() - die.xMin()) * scale))
     top = int((die.yMax() - box.yMax()) * scale)
+    top = min(top, height - least)
     bottom = max(top + least, int((die.yMax() - box.yMin()) * scale))
     for row in range(max(0, top), min(height, bottom)):
         line = pixels[row]
@@ -71,6 +73,13 @@ for order in ("fill", "cell", "buffer", "macro"):
             color = sram_colors.get(instance.getMaster().getName(), colors[order])
             paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), color)
 
+# Die frame
+for row in (0, height - 1):
+    pixels[row][:] = b"\x40\x40\x40" * width
+for line in pixels:
+    line[0:3] = b"\x40\x40\x40"
+    line[-3:] = b"\x40\x40\x40"
+
 # Signal pins of hardened blocks, then the level's own ports
 for instance in block.getInsts():
     master = instance.getMaster()
@@ -84,15 +93,9 @@ for instance in block.getInsts():
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
-    box = bterm.getBBox()
-    paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), colors["port"], 3)
-
-# Die frame
-for row in (0, height - 1):
-    pixels[row][:] = b"\x40\x40\x40" * width
-for line in pixels:
-    line[0:3] = b"\x40\x40\x40"
-    line[-3:] = b"\x40\x40\x40"
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), colors["port"], 6)
 
 raw = b"".join(b"\x00" + bytes(line) for line in pixels)
 
