@@ -113,7 +113,10 @@ Port timing
 ===========
 
 Budgets count from the mean clock arrival at the registers inside the block,
-and every port is driven by a buffer inside the block. The views and the
+and every port is driven by a buffer inside the block. The resets may be
+asserted at any time. Inside the block each reaches its flip-flops within
+one core cycle of the pin (a maximum delay of 8.695 ns), and is released
+through a synchronizer. The views and the
 stand-alone constraints assume a drive of ``sg13g2_buf_4`` and a load of
 20 fF on every port.
 
@@ -123,7 +126,7 @@ Ports                                  Budget                     Clock
 ``me_*`` inputs, ``ob_ready``          arrive by 3.5 ns           ``clk``
 ``me_ready``, ``ob_*`` outputs         valid 4.3 ns after         ``clk``
 ``ring_*``                             20 ns either way           ``ring_clk``
-``rst_n``, ``ring_rst_n``              asynchronous assertion     none
+``rst_n``, ``ring_rst_n``              asynchronous, any time     none
 ``scan_*``                             half the shift period      both
 =====================================  =========================  ==========
 
