@@ -39,6 +39,10 @@ was written::
       ratio  226.4 at 1375.655, 753.91 um
       ratio  226.4 at 1375.655, 755.51 um
 
-The two worst lie inside ``u_part3``, 41 um from its pin edge, and the next
-two inside ``u_part2``. The same deck read 254.3 at most on the build of
+Each gate is listed twice, once a finger. The worst lies inside ``u_part3``:
+the input of ``hold4646``, a ``sg13g2_dlygate4sd3_1`` that the partition's
+hold repair put on its input ``sv_current[158]``, 41 um from its pin edge.
+The top's diode beside that pin joins the net only through a higher metal,
+which this deck does not count. The next is an input of bank 1's SRAM
+inside ``u_part2``. The same deck read 254.3 at most on the build of
 098305c, at other gates. These are open, and the README lists them.

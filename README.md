@@ -73,9 +73,12 @@ Open items:
 - The kit's stricter antenna deck (a gate whose driver or diode joins only
   through a higher metal counts as unprotected; `make antenna-strict`) finds
   16 gates over the ratio of 200 in the top's GDS of the signed-off build,
-  12 of them within 220 and 4 beyond: two at 292 inside `u_part3` 41 um from
-  its pin edge, and two at 226 inside `u_part2`. `signoff`'s antenna check
-  and the kit's own deck pass. These are not mended.
+  12 of them within 220 and 4 beyond. The worst, at 292, is the input of a
+  hold delay cell on the partition input `sv_current[158]` of `u_part3`, so
+  the top's diode beside that pin does not count under this deck; the next,
+  at 226, is an input of bank 1's SRAM in `u_part2`. `signoff`'s antenna
+  check and the kit's own deck pass. These are not mended: a diode inside
+  the partition beside such gates would be the next step.
 - DRC ran without the density rules (`signoff` notes "density was not
   checked"), and the block carries no metal fill. The kit's SRAMs and the
   partitions are black boxes at the top's DRC, each checked in its own run.
