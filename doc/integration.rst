@@ -13,7 +13,7 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``
-from the routed databases that sign-off judged (the top after its ECO), so
+from the routed databases that sign-off judged (each level after its ECO), so
 it runs after ``make signoff``. Nothing in that folder is committed. Its
 ``manifest.txt`` lists every file with its size, sha256, source database
 and sign-off run, and the commit it was collected at. The target stops when
