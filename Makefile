@@ -299,10 +299,13 @@ $(PART_FINAL)/solve_part.gds: $(OUT_ROOT)/solve_part/final.gds
 
 # Sign-off of every level from the checkout, the partition first. Both
 # levels run even when the first fails, and the project's own checks follow.
-# RECORD=1 writes each level's figures to runs/signoff.csv.
+# RECORD=1 writes each level's figures to runs/signoff.csv. The checksum of
+# each stage's database goes to checksums.txt in the build, so that two
+# builds can be compared stage by stage.
 .PHONY: signoff
 signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atria_ics
 	@status=0; \
+	$(PYTHON) scripts/stage_checksums.py $(OUT_ROOT) --out $(OUT_ROOT)/checksums.txt || status=1; \
 	signoff run signoff/solve_part.toml -j $(THREADS) $(if $(RECORD),--record) --out $(OUT_ROOT)/signoff-solve_part || status=1; \
 	signoff run signoff/atria_ics.toml -j $(THREADS) $(if $(RECORD),--record) --out $(OUT_ROOT)/signoff-atria_ics || status=1; \
 	$(MAKE) signoff-scripts || status=1; \

@@ -35,6 +35,19 @@ pictures and the report target `make antenna-strict`, none of which changes
 a result of `make signoff`. The known limitations are listed under "Open
 items" below.
 
+The 1.0 sign-off did not reproduce on another machine. `make signoff
+THREADS=8 RECORD=1` from a fresh clone of the 1.0 records (197170d) and an
+empty build folder, on a machine with 15 cores and 47 GB, ended with make's
+exit status 2. The partition was SIGNOFF PASS with the figures of
+`signoff-solve_part-7` to the last digit. The top was SIGNOFF FAIL on
+`electrical` alone: two address pins of the work SRAM's port B
+(`u_engine/work_memory/macro/B_ADDR[1]` and `[3]`) had a slew of 0.610 ns at
+slow, where 0.595 ns is allowed, in both modes. The top's layout differed
+from placement on: setup +0.143 ns, hold +0.083 ns, 38.75 mW and 466,950 um2
+of cells (1.0: +0.135 ns, +0.103 ns, 38.87 mW, 467,881 um2). Flat timing and
+the other own checks passed (func setup +0.222 ns, hold +0.060 ns, clock
+insertion 2.807 ns, skew 0.496 ns).
+
 ## Targets and results
 
 Every figure comes from the run named in its row, made at commit dd96d8e.
