@@ -55,5 +55,8 @@ for cell in result.each_cell():
         errors += 1
 if errors:
     sys.exit(f"gds: {errors} cells have no layout")
-result.write(args.out)
+# No time stamps, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.out, options)
 print(f"gds: {args.out} with {result.cells()} cells")
