@@ -208,7 +208,7 @@ gds-$(1): $$($(1)_OUT)/final.gds
 
 # Clock trees, then setup and hold repair at both corners
 $$($(1)_OUT)/cts.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/cts.tcl flow/tie_fanout.tcl flow/cts_srams.tcl flow/cts_partitions.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/cts.tcl flow/tie_fanout.tcl flow/cts_srams.tcl flow/cts_partitions.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/sram_inputs.tcl constraints/$(1).sdc)
 $$($(1)_OUT)/cts.odb: LEVEL := $(1)
 $$($(1)_OUT)/cts.odb: $$($(1)_OUT)/place.odb $$($(1)_OUT)/cts.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/cts.tcl,$$($(1)_OUT)/logs/cts.log)
@@ -216,7 +216,7 @@ $$($(1)_OUT)/cts.odb: $$($(1)_OUT)/place.odb $$($(1)_OUT)/cts.sha
 
 # Global route, repair on its parasitics, antennas
 $$($(1)_OUT)/route.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/clock_report.tcl flow/route.tcl $$(wildcard flow/route_$(1).tcl) constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/clock_report.tcl flow/sram_inputs.tcl flow/route.tcl $$(wildcard flow/route_$(1).tcl) constraints/$(1).sdc)
 $$($(1)_OUT)/grt.odb: LEVEL := $(1)
 $$($(1)_OUT)/grt.odb: $$($(1)_OUT)/cts.odb $$($(1)_OUT)/route.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl,$$($(1)_OUT)/logs/route.log)
@@ -264,7 +264,7 @@ $(ECO)/slow.spef $(ECO)/fast.spef &: LEVEL := atria_ics
 $(ECO)/slow.spef $(ECO)/fast.spef &: $(ECO_CLOCK)/final.odb flow/eco_extract.tcl
 	$(call eco_extract,$(ECO_CLOCK)/final.odb,$(ECO),eco)
 $(OUT_ROOT)/atria_ics/eco.sha: FORCE
-	$(call stamp,$(COMMON) flow/settings_atria_ics.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl constraints/atria_ics.sdc)
+	$(call stamp,$(COMMON) flow/settings_atria_ics.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl flow/sram_inputs.tcl constraints/atria_ics.sdc)
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: LEVEL := atria_ics
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/slow.spef $(ECO)/fast.spef $(OUT_ROOT)/atria_ics/eco.sha
 	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(ECO_CLOCK)/final.odb ECO_DIR=$(ECO) $(OPENROAD) flow/eco.tcl,$(OUT_ROOT)/atria_ics/logs/eco.log)
@@ -281,7 +281,7 @@ $(PART_ECO)/slow.spef $(PART_ECO)/fast.spef &: $(OUT_ROOT)/solve_part/final.odb 
 	$(call logged,env $(solve_part_ENV) ECO_INPUT=$< ECO_DIR=$(PART_ECO) CORNER=slow $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/solve_part/logs/eco_extract_slow.log)
 	$(call logged,env $(solve_part_ENV) ECO_INPUT=$< ECO_DIR=$(PART_ECO) CORNER=fast $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/solve_part/logs/eco_extract_fast.log)
 $(OUT_ROOT)/solve_part/eco.sha: FORCE
-	$(call stamp,$(COMMON) flow/settings_solve_part.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl constraints/solve_part.sdc)
+	$(call stamp,$(COMMON) flow/settings_solve_part.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl flow/sram_inputs.tcl constraints/solve_part.sdc)
 $(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_ECO)/final.v &: LEVEL := solve_part
 $(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_ECO)/final.v &: $(PART_ECO)/slow.spef $(PART_ECO)/fast.spef $(OUT_ROOT)/solve_part/eco.sha
 	$(call logged,env $(solve_part_ENV) ECO_INPUT=$(OUT_ROOT)/solve_part/final.odb ECO_DIR=$(PART_ECO) $(OPENROAD) flow/eco.tcl,$(OUT_ROOT)/solve_part/logs/eco.log)
@@ -289,10 +289,11 @@ $(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_ECO)/final.v &: $(PART_ECO)/s
 
 # Views of the routed partition for the top, one corner a session
 $(PART_FINAL_VIEWS) &: LEVEL := solve_part
-$(PART_FINAL_VIEWS) &: $(PART_ECO)/final.odb flow/views_final.tcl flow/clock_report.tcl constraints/solve_part.sdc
+$(PART_FINAL_VIEWS) &: $(PART_ECO)/final.odb flow/views_final.tcl flow/clock_report.tcl flow/lef_antenna.py constraints/solve_part.sdc
 	$(call logged,env $(solve_part_ENV) OUT=$(PART_ECO) CORNER=slow $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_slow.log)
 	$(call logged,env $(solve_part_ENV) OUT=$(PART_ECO) CORNER=typ $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_typ.log)
 	$(call logged,env $(solve_part_ENV) OUT=$(PART_ECO) CORNER=fast $(OPENROAD) flow/views_final.tcl,$(OUT_ROOT)/solve_part/logs/views_final_fast.log)
+	openroad -python -exit -threads 1 flow/lef_antenna.py --db $(PART_ECO)/final.odb --lef $(PART_FINAL)/solve_part.lef
 $(PART_FINAL)/solve_part.gds: $(OUT_ROOT)/solve_part/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -311,21 +312,32 @@ signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atr
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
-# The kit's antenna deck made stricter, so that a driver joined only through
-# a higher metal counts as no protection, on the top's GDS. signoff's antenna
-# check and the kit's own deck pass such nets. This is a report with no
-# verdict: it lists the gates over the limit with their ratio, and takes
-# about ten minutes on the top.
+# The kit's antenna deck made stricter, so that a driver or diode joined only
+# through a higher metal counts as no protection, on the GDS of both levels.
+# signoff's antenna check and the kit's own deck pass such nets. It lists the
+# gates over the ratio of 200 with their instances, and fails on one over 220,
+# the most that may stand. The top takes about ten minutes.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_STRICT := $(OUT_ROOT)/antenna_strict
+ANTENNA_DB_solve_part := $(LAYOUT_solve_part)/final.odb
+ANTENNA_DB_atria_ics := $(LAYOUT_atria_ics)/final.odb $(LAYOUT_solve_part)/final.odb
 .PHONY: antenna-strict
-antenna-strict: $(OUT_ROOT)/atria_ics/final.gds
+antenna-strict: $(OUT_ROOT)/solve_part/final.gds $(OUT_ROOT)/atria_ics/final.gds
 	@mkdir -p $(ANTENNA_STRICT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
-	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$< -rd topcell=atria_ics \
-		-rd report=$(ANTENNA_STRICT)/atria_ics.lyrdb > $(ANTENNA_STRICT)/klayout.log 2>&1
-	$(PYTHON) scripts/antenna_report.py $(ANTENNA_STRICT)/atria_ics.lyrdb
+	@status=0; \
+	for level in solve_part atria_ics; do \
+		klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(OUT_ROOT)/$$level/final.gds -rd topcell=$$level \
+			-rd report=$(ANTENNA_STRICT)/$$level.lyrdb > $(ANTENNA_STRICT)/$$level.log 2>&1 || { tail -5 $(ANTENNA_STRICT)/$$level.log; exit 1; }; \
+		dbs="$(ANTENNA_DB_solve_part)"; [ $$level = atria_ics ] && dbs="$(ANTENNA_DB_atria_ics)"; \
+		echo "$$level:"; \
+		openroad -python -exit -threads 1 scripts/antenna_report.py $(ANTENNA_STRICT)/$$level.lyrdb \
+			--top $$level --db $$dbs 2>&1 | grep -v "^OpenROAD\|^Features\|^This program\|^Components\|ORD-0039" \
+			| tee $(ANTENNA_STRICT)/$$level.txt; \
+		grep -q "^antenna report: .* 0 beyond" $(ANTENNA_STRICT)/$$level.txt || status=1; \
+	done; \
+	exit $$status
 
 # Layout pictures of the signed-off layouts, for the README and run records
 .PHONY: pictures

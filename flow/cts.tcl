@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/tie_fanout.tcl
 source $::env(FLOW_DIR)/cts_srams.tcl
 source $::env(FLOW_DIR)/cts_partitions.tcl
 source $::env(FLOW_DIR)/clock_repair.tcl
+source $::env(FLOW_DIR)/sram_inputs.tcl
 read_sdc $::env(SDC)
 set_dont_use $dont_use
 
@@ -67,6 +68,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -sequence "unbuffer,sizeup,swap,buffer" -verbose
+place_delay_cells_at_srams
 detailed_placement
 optimize_mirroring
 check_placement -verbose

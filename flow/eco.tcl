@@ -16,6 +16,7 @@ read_db $::env(ECO_INPUT)
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/wire_rc.tcl
 source $::env(FLOW_DIR)/settings_$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/sram_inputs.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -84,12 +85,16 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 }
 puts "eco: $index SRAM outputs buffered at their pins"
 
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off's extraction reads within 1% of this one on nets that the ECO
+# leaves alone, but the nets that it makes or reroutes have no parasitics
+# here, so slew and capacitance are repaired to 80% of their limits
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup by sizing only, since new buffers would move routed neighbours. The
 # top's first build from an empty folder signed off at +0.075 ns, on a path
 # through weak gates on long nets (a sg13g2_nand3_1 into 110 fF).
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+place_delay_cells_at_srams
 
 eco_finish eco $eco_dir

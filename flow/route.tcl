@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/wire_rc.tcl
 source $::env(FLOW_DIR)/settings_$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/clock_repair.tcl
+source $::env(FLOW_DIR)/sram_inputs.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -62,6 +63,7 @@ route_again repair_timing
 # incrementally, since a full route would move hold again.
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental
+place_delay_cells_at_srams
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair_hold.rpt
 

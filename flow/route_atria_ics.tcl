@@ -1,7 +1,8 @@
-# Antenna diodes at the partitions' edges
-# The partitions' abstract has no antenna values, so a net across a partition
-# edge can break the rule in the GDS while check_antennas passes. A diode goes
-# beside every partition input and beside every gate that a partition drives.
+# Antenna diodes behind the partitions' outputs
+# A partition joins a net only on its pin's layer, so a gate that a partition
+# drives has no driver below that layer while the lower metals are etched. A
+# diode goes beside every such gate. The partition's inputs carry a diode of
+# their own inside the partition, which its abstract states.
 
 set block [ord::get_db_block]
 set ::diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -26,8 +27,6 @@ foreach part [$block getInsts] {
             continue
         }
         if {[$pin isInputSignal]} {
-            set box [$pin getBBox]
-            add_diode $net [$box xCenter] [$box yCenter]
             continue
         }
         foreach load [$net getITerms] {
@@ -39,7 +38,9 @@ foreach part [$block getInsts] {
         }
     }
 }
-puts "antennas: $::partition_diodes diodes beside the partitions' pins"
+puts "antennas: $::partition_diodes diodes beside the gates that the partitions drive"
+
+add_sram_input_diodes 100
 
 global_connect
 detailed_placement
