@@ -42,13 +42,13 @@ CHECK_SPEF_ENV = TOP_SPEF_SLOW=$(call check_top_spef,slow) PART_SPEF_SLOW=$(call
 	TOP_SPEF_TYP=$(call check_top_spef,typ) PART_SPEF_TYP=$(call check_part_spef,typ) \
 	TOP_SPEF_FAST=$(call check_top_spef,fast) PART_SPEF_FAST=$(call check_part_spef,fast)
 
-.PHONY: signoff-scripts signoff-scripts-bad check-dry-run-views \
+.PHONY: signoff-scripts signoff-scripts-bad check-dry-run-views electrical-margins \
 	flat-timing flat-timing-bad clock-report clock-report-bad scan-sim scan-sim-bad xcheck xcheck-bad floorplan-final
 
 # Every check runs even when one before it fails
 signoff-scripts:
 	@status=0; \
-	for check in flat-timing clock-report scan-sim xcheck floorplan-final; do \
+	for check in flat-timing clock-report scan-sim xcheck floorplan-final electrical-margins; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -199,3 +199,17 @@ floorplan-final:
 		grep -E "^(PASS|FAIL|check_floorplan)|^  (core|channel|utilization)" $(CHECKS_OUT)/floorplan_$$level.log; \
 	done; \
 	exit $$status
+
+# Smallest slew and capacitance margins of each level at slow, on sign-off's
+# own parasitics. A report, which fails only when it cannot be made.
+electrical-margins: $(call check_top_spef,slow) $(call check_part_spef,slow)
+	@mkdir -p $(CHECKS_OUT)/electrical_margins
+	@env LEVEL=solve_part NETLIST=$(CHECK_PART_NETLIST) SPEF=$(call check_part_spef,slow) SDC=constraints/solve_part.sdc \
+		REPORT=$(CHECKS_OUT)/electrical_margins/solve_part.txt \
+		$(CHECK_STA) scripts/electrical_margins.tcl > $(CHECKS_OUT)/electrical_margins/solve_part.log 2>&1 \
+		|| { tail -5 $(CHECKS_OUT)/electrical_margins/solve_part.log; exit 1; }
+	@env LEVEL=atria_ics NETLIST=$(CHECK_TOP_NETLIST) SPEF=$(call check_top_spef,slow) SDC=constraints/atria_ics.sdc \
+		PART_LIB=$(PART_FINAL)/solve_part_slow.lib REPORT=$(CHECKS_OUT)/electrical_margins/atria_ics.txt \
+		$(CHECK_STA) scripts/electrical_margins.tcl > $(CHECKS_OUT)/electrical_margins/atria_ics.log 2>&1 \
+		|| { tail -5 $(CHECKS_OUT)/electrical_margins/atria_ics.log; exit 1; }
+	@cat $(CHECKS_OUT)/electrical_margins/solve_part.txt $(CHECKS_OUT)/electrical_margins/atria_ics.txt
