@@ -105,7 +105,7 @@ $$($(1)_OUT)/pdn.odb: $$($(1)_OUT)/scan.odb $$($(1)_OUT)/pdn.sha
 
 # Placement, scan stitching and repair
 $$($(1)_OUT)/place.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/place.tcl flow/scan_stitch.tcl constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/place.tcl flow/spares.tcl flow/spare_check.tcl flow/scan_stitch.tcl constraints/$(1).sdc)
 $$($(1)_OUT)/place.odb: LEVEL := $(1)
 $$($(1)_OUT)/place.odb: $$($(1)_OUT)/pdn.odb $$($(1)_OUT)/place.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/place.tcl,$$($(1)_OUT)/logs/place.log)
@@ -208,7 +208,7 @@ gds-$(1): $$($(1)_OUT)/final.gds
 
 # Clock trees, then setup and hold repair at both corners
 $$($(1)_OUT)/cts.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/cts.tcl flow/tie_fanout.tcl flow/cts_srams.tcl flow/cts_partitions.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/cts.tcl flow/tie_fanout.tcl flow/cts_srams.tcl flow/cts_partitions.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/spare_check.tcl constraints/$(1).sdc)
 $$($(1)_OUT)/cts.odb: LEVEL := $(1)
 $$($(1)_OUT)/cts.odb: $$($(1)_OUT)/place.odb $$($(1)_OUT)/cts.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/cts.tcl,$$($(1)_OUT)/logs/cts.log)
@@ -216,7 +216,7 @@ $$($(1)_OUT)/cts.odb: $$($(1)_OUT)/place.odb $$($(1)_OUT)/cts.sha
 
 # Global route, repair on its parasitics, antennas
 $$($(1)_OUT)/route.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/clock_report.tcl flow/route.tcl $$(wildcard flow/route_$(1).tcl) constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/clock_report.tcl flow/route.tcl $$(wildcard flow/route_$(1).tcl) flow/spare_check.tcl constraints/$(1).sdc)
 $$($(1)_OUT)/grt.odb: LEVEL := $(1)
 $$($(1)_OUT)/grt.odb: $$($(1)_OUT)/cts.odb $$($(1)_OUT)/route.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl,$$($(1)_OUT)/logs/route.log)
@@ -224,7 +224,7 @@ $$($(1)_OUT)/grt.odb: $$($(1)_OUT)/cts.odb $$($(1)_OUT)/route.sha
 
 # Detailed route, fill, final database and DEF
 $$($(1)_OUT)/finish.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/finish.tcl constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/finish.tcl flow/spare_check.tcl constraints/$(1).sdc)
 $$($(1)_OUT)/final.odb $$($(1)_OUT)/final.def &: LEVEL := $(1)
 $$($(1)_OUT)/final.odb $$($(1)_OUT)/final.def &: $$($(1)_OUT)/grt.odb $$($(1)_OUT)/finish.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/finish.tcl,$$($(1)_OUT)/logs/finish.log)
@@ -254,7 +254,7 @@ $(ECO_CLOCK)/slow.spef $(ECO_CLOCK)/fast.spef &: LEVEL := atria_ics
 $(ECO_CLOCK)/slow.spef $(ECO_CLOCK)/fast.spef &: $(OUT_ROOT)/atria_ics/final.odb flow/eco_extract.tcl
 	$(call eco_extract,$(OUT_ROOT)/atria_ics/final.odb,$(ECO_CLOCK),eco_clock)
 $(OUT_ROOT)/atria_ics/eco_clock.sha: FORCE
-	$(call stamp,$(COMMON) flow/settings_atria_ics.tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_route.tcl constraints/atria_ics.sdc)
+	$(call stamp,$(COMMON) flow/settings_atria_ics.tcl flow/wire_rc.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/spare_check.tcl constraints/atria_ics.sdc)
 $(ECO_CLOCK)/final.odb &: LEVEL := atria_ics
 $(ECO_CLOCK)/final.odb &: $(ECO_CLOCK)/slow.spef $(ECO_CLOCK)/fast.spef $(OUT_ROOT)/atria_ics/eco_clock.sha
 	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(OUT_ROOT)/atria_ics/final.odb ECO_DIR=$(ECO_CLOCK) ECO_OUT=$(ECO_CLOCK) \
@@ -264,7 +264,7 @@ $(ECO)/slow.spef $(ECO)/fast.spef &: LEVEL := atria_ics
 $(ECO)/slow.spef $(ECO)/fast.spef &: $(ECO_CLOCK)/final.odb flow/eco_extract.tcl
 	$(call eco_extract,$(ECO_CLOCK)/final.odb,$(ECO),eco)
 $(OUT_ROOT)/atria_ics/eco.sha: FORCE
-	$(call stamp,$(COMMON) flow/settings_atria_ics.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl constraints/atria_ics.sdc)
+	$(call stamp,$(COMMON) flow/settings_atria_ics.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl flow/spare_check.tcl constraints/atria_ics.sdc)
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: LEVEL := atria_ics
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/slow.spef $(ECO)/fast.spef $(OUT_ROOT)/atria_ics/eco.sha
 	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(ECO_CLOCK)/final.odb ECO_DIR=$(ECO) $(OPENROAD) flow/eco.tcl,$(OUT_ROOT)/atria_ics/logs/eco.log)
@@ -281,7 +281,7 @@ $(PART_ECO)/slow.spef $(PART_ECO)/fast.spef &: $(OUT_ROOT)/solve_part/final.odb 
 	$(call logged,env $(solve_part_ENV) ECO_INPUT=$< ECO_DIR=$(PART_ECO) CORNER=slow $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/solve_part/logs/eco_extract_slow.log)
 	$(call logged,env $(solve_part_ENV) ECO_INPUT=$< ECO_DIR=$(PART_ECO) CORNER=fast $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/solve_part/logs/eco_extract_fast.log)
 $(OUT_ROOT)/solve_part/eco.sha: FORCE
-	$(call stamp,$(COMMON) flow/settings_solve_part.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl constraints/solve_part.sdc)
+	$(call stamp,$(COMMON) flow/settings_solve_part.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_route.tcl flow/spare_check.tcl constraints/solve_part.sdc)
 $(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_ECO)/final.v &: LEVEL := solve_part
 $(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_ECO)/final.v &: $(PART_ECO)/slow.spef $(PART_ECO)/fast.spef $(OUT_ROOT)/solve_part/eco.sha
 	$(call logged,env $(solve_part_ENV) ECO_INPUT=$(OUT_ROOT)/solve_part/final.odb ECO_DIR=$(PART_ECO) $(OPENROAD) flow/eco.tcl,$(OUT_ROOT)/solve_part/logs/eco.log)

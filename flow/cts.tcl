@@ -82,3 +82,5 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_design_area
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares cts

@@ -93,3 +93,5 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -ve
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 eco_finish eco $eco_dir
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares eco

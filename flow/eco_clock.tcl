@@ -69,3 +69,6 @@ foreach entry $pins {
 }
 
 eco_finish eco_clock $::env(ECO_OUT)
+
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares eco_clock

@@ -34,3 +34,5 @@ write_def $::env(OUT)/final.def
 write_verilog $::env(OUT)/final.v
 
 report_design_area
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares finish

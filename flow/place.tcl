@@ -9,6 +9,9 @@ set_dont_use [list sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg
 global_placement -timing_driven -density [env_or PLACE_DENSITY 0.60] -pad_left 1 -pad_right 1
 write_db $::env(OUT)/global_place.odb
 
+# Spare islands beside the logic they serve
+source $::env(FLOW_DIR)/spares.tcl
+
 # Scan chains follow the placement
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -29,5 +32,7 @@ check_placement -verbose
 
 # New buffers onto the supply nets
 global_connect
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares place
 
 write_db $::env(OUT)/place.odb

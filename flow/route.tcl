@@ -80,6 +80,8 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_design_area
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares route
 
 # Clock arrivals on global-route parasitics
 source $::env(FLOW_DIR)/clock_report.tcl

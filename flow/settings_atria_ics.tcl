@@ -25,6 +25,14 @@ set scan_chains {0 clk 1 clk 6 ring_clk}
 # Partition chains that each chain passes through, in order: index, instance, partition chain
 set scan_passes {2 u_part0 0 3 u_part1 0 4 u_part2 0 5 u_part3 0 6 u_part0 1 6 u_part1 1 6 u_part2 1 6 u_part3 1}
 
+# Placement
+# Spare islands for metal-only fixes: island name and the first level of the
+# instance names of the logic it serves
+set spare_islands {lookup u_lookup collect u_collect engine u_engine ring u_ring}
+set spare_groups 3
+set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_dfrbp_1 1}
+set spare_tie_loads 8
+
 # Clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60

@@ -23,6 +23,15 @@ set supply_pin_layer TopMetal1
 # Scan chains: index and clock port
 set scan_chains {0 clk 1 ring_clk}
 
+# Placement
+# Spare islands for metal-only fixes: island name and the first level of the
+# instance names of the logic it serves, "-" standing for the level's own
+# cells. The stream island serves the port, the ring and the level's own cells.
+set spare_islands {stream port stream ring stream - lanes g_lane* bank g_bank*}
+set spare_groups 4
+set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_dfrbp_1 1}
+set spare_tie_loads 8
+
 # Clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60
