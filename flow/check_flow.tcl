@@ -23,10 +23,27 @@ foreach line [split [utl::teeStringEnd] \n] {
 # has no input delay, and passes when a set_max_delay bounds its paths. An
 # endpoint that this mode leaves untimed goes to a list, and fails only if
 # the other mode leaves it untimed too.
+#
+# Spare flops have their clock, data and reset tied low until an ECO wires
+# them in, so their pins are left out here by name and counted.
 set untimed [open $::env(UNTIMED) w]
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set message [lindex $error 0]
-    set objects [lrange $error 1 end]
+    set objects {}
+    set spares 0
+    foreach object [lrange $error 1 end] {
+        if {[string match spare_* $object]} {
+            incr spares
+        } else {
+            lappend objects $object
+        }
+    }
+    if {$spares} {
+        puts "$spares spare flop pins left out of: $message"
+        if {![llength $objects]} {
+            continue
+        }
+    }
     if {[string match "*unconstrained endpoints*" $message]} {
         puts $untimed [join $objects \n]
         puts "$message (listed in $::env(UNTIMED))"
