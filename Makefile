@@ -177,7 +177,7 @@ check-floorplan-bad:
 		--settings tests/cases/floorplan_bad/settings.tcl > $(BAD_FLOORPLAN_LOG) 2>&1; then \
 		cat $(BAD_FLOORPLAN_LOG); echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
-	@for kind in outline utilization halo pins orientation scan layers; do \
+	@for kind in outline utilization halo pins orientation scan spares layers; do \
 		grep -q "^FAIL $$kind:" $(BAD_FLOORPLAN_LOG) || { echo "check_floorplan missed the bad $$kind"; exit 1; }; \
 	done
 	@! grep -q "^FAIL read:" $(BAD_FLOORPLAN_LOG) || { echo "check_floorplan could not read the bad floorplan"; exit 1; }

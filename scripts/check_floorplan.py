@@ -1,6 +1,7 @@
 """Holds a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -93,6 +94,7 @@ class Level:
         self.macros = [inst for inst in self.insts if inst.getMaster().isBlock()]
         self.srams = [inst for inst in self.macros if inst.getMaster().getName().startswith("RM_IHPSG13_")]
         self.cells = [inst for inst in self.insts if not inst.getMaster().isBlock()]
+        self.spares = [inst for inst in self.cells if inst.getName().startswith("spare_")]
 
     def um(self, value):
         return value / self.dbu
@@ -130,13 +132,15 @@ def check_outline(level, report):
 
 def check_utilization(level, report, name, placed):
     cells = sum(area(inst.getBBox()) for inst in level.cells if inst.isPlaced() and not is_filler(inst.getMaster()))
+    spares = sum(area(inst.getBBox()) for inst in level.spares if inst.isPlaced())
     macros = sum(area(inst.getBBox()) for inst in level.macros)
     core = area(level.core)
     if core == 0:
         raise ValueError("the core area is empty")
     value = 100.0 * (cells + macros) / core
     report.figure(f"core {level.um(level.core.dx()):.2f} x {level.um(level.core.dy()):.2f} um, "
-                  f"cells {cells / level.dbu ** 2:.0f} um2, macros {macros / level.dbu ** 2:.0f} um2")
+                  f"cells {cells / level.dbu ** 2:.0f} um2 ({spares / level.dbu ** 2:.0f} of them spares), "
+                  f"macros {macros / level.dbu ** 2:.0f} um2")
     fixed = need(level.settings, "outline_fixed") == "1"
     if name != "solve_part":
         report.figure(f"utilization {value:.1f}% (no target at this level)")
@@ -406,7 +410,9 @@ def check_scan(level, report, name, part_settings):
         part_chains = need(part_settings, "scan_chains")
         part_table = dict(zip(part_chains[0::2], part_chains[1::2]))
     misses = []
-    flops = [inst for inst in level.insts if inst.getMaster().findMTerm("SCD") is not None]
+    # A spare scan flop is a miss of the spares check, not a loose flop
+    flops = [inst for inst in level.insts if inst.getMaster().findMTerm("SCD") is not None
+             and not inst.getName().startswith("spare_")]
     in_chains = set()
     enable = level.block.findBTerm("scan_en")
     enabled = set()
@@ -473,6 +479,112 @@ def check_scan(level, report, name, part_settings):
     if not ring_chains or any(table[index] != "ring_clk" for index in ring_chains):
         misses.append("the ring flops have no chain of their own")
     report.result("scan", misses, f"{len(table)} chains of one clock each over {len(flops)} flops")
+
+
+# Spares
+
+def unit_of(name):
+    return name.split("/", 1)[0] if "/" in name else "-"
+
+
+def check_spares(level, report, from_db):
+    table = need(level.settings, "spare_islands")
+    pairs = list(zip(table[0::2], table[1::2]))
+    islands = list(dict.fromkeys(island for island, _ in pairs))
+    groups = int(need(level.settings, "spare_groups"))
+    mix = need(level.settings, "spare_group")
+    planned = {cell: int(count) * groups for cell, count in zip(mix[0::2], mix[1::2])}
+    limit = int(need(level.settings, "spare_tie_loads"))
+    misses = []
+
+    # Centroid of each island's logic
+    sums = {island: [0, 0, 0] for island in islands}
+    for inst in level.cells:
+        if inst.getName().startswith("spare_") or not inst.isPlaced():
+            continue
+        unit = unit_of(inst.getName())
+        for island, pattern in pairs:
+            if fnmatch.fnmatchcase(unit, pattern):
+                x, y = centre(inst.getBBox())
+                sums[island][0] += x
+                sums[island][1] += y
+                sums[island][2] += 1
+                break
+
+    by_island = {island: [] for island in islands}
+    for inst in level.spares:
+        island = inst.getName().split("_")[1] if inst.getName().count("_") >= 2 else ""
+        if island not in by_island:
+            misses.append(f"{inst.getName()} belongs to no island")
+            continue
+        by_island[island].append(inst)
+
+    for island in islands:
+        spares = [inst for inst in by_island[island] if not inst.getMaster().getName().startswith("sg13g2_tie")]
+        ties = [inst for inst in by_island[island] if inst.getMaster().getName().startswith("sg13g2_tie")]
+        if not spares:
+            misses.append(f"island {island} has no spares")
+            continue
+        held = {}
+        for inst in spares:
+            held[inst.getMaster().getName()] = held.get(inst.getMaster().getName(), 0) + 1
+        for cell in sorted(set(planned) | set(held)):
+            if held.get(cell, 0) != planned.get(cell, 0):
+                misses.append(f"island {island} holds {held.get(cell, 0)} {cell}, planned {planned.get(cell, 0)}")
+
+        # Inputs on spare ties, outputs open, gates and ties dont_touch, no scan flop
+        for inst in spares:
+            name = inst.getName()
+            if inst.getMaster().findMTerm("SCD") is not None:
+                misses.append(f"{name} is a scan flop, which the chains would take")
+            flop = inst.getMaster().getName().startswith("sg13g2_df")
+            if from_db and not flop and not inst.isDoNotTouch():
+                misses.append(f"{name} is not dont_touch")
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = iterm.getMTerm().getName()
+                if iterm.isInputSignal():
+                    source = driver(net) if net is not None else None
+                    if source is None or not source.getInst().getName().startswith(f"spare_{island}_tie"):
+                        misses.append(f"{name}/{pin} is not tied by a spare tie cell of its island")
+                elif iterm.isOutputSignal() and net is not None:
+                    misses.append(f"{name}/{pin} drives {net.getName()}")
+        loads = []
+        for tie in ties:
+            if from_db and not tie.isDoNotTouch():
+                misses.append(f"{tie.getName()} is not dont_touch")
+            outputs = [iterm for iterm in tie.getITerms() if iterm.isOutputSignal()]
+            net = outputs[0].getNet() if outputs else None
+            count = 0 if net is None else sum(1 for iterm in net.getITerms() if not iterm.isOutputSignal()
+                                              and iterm.getInst().getMaster().getName() != "sg13g2_antennanp")
+            loads.append(count)
+            if count > limit:
+                misses.append(f"{tie.getName()} drives {count} pins, more than {limit}")
+            if net is not None and not net.getName().startswith("spare_"):
+                misses.append(f"{tie.getName()} drives {net.getName()}, which is no spare net")
+
+        # Where the island stands against its logic
+        boxes = [inst.getBBox() for inst in spares]
+        x = (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2
+        y = (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2
+        where = f"at ({level.um(x):.1f}, {level.um(y):.1f}) um"
+        total_x, total_y, count = sums[island]
+        if count:
+            distance = level.um(((x - total_x / count) ** 2 + (y - total_y / count) ** 2) ** 0.5)
+            where += f", {distance:.0f} um from the centroid of its {count} logic cells"
+        else:
+            where += ", no logic cell matches its pattern"
+            misses.append(f"island {island} serves no logic cell")
+        names = ", ".join(f"{held[cell]} {cell.replace('sg13g2_', '')}" for cell in sorted(held))
+        report.figure(f"island {island}: {len(spares)} spares ({names}), {len(ties)} ties "
+                      f"of up to {max(loads, default=0)} loads, {where}")
+    if not from_db:
+        report.figure("dont_touch is not judged on a DEF, which does not carry it")
+    per_island = sum(planned.values())
+    report.result("spares", misses, f"{len(islands)} islands of {per_island} spares each, "
+                  f"{len(level.spares)} spare cells with their ties, inputs tied and outputs open")
 
 
 # Layers
@@ -544,6 +656,7 @@ def main():
         check_top_pins(level, report)
         check_top_macros(level, report)
         check_scan(level, report, arguments.level, read_settings(arguments.partition_settings))
+    check_spares(level, report, bool(arguments.db))
     check_layers(level, report, arguments.level)
     if report.misses:
         print(f"check_floorplan: {report.misses} misses")

@@ -1,7 +1,9 @@
 # Deliberately bad partition floorplan for check-floorplan-bad: a near-row bank
 # in R0, a far-row bank off the north edge, a flop inside a halo, pins off the
 # south edge, in the west half and on TopMetal2, a chain of two clocks, a chain
-# ending on a synchronizer first stage, a flop in no chain and one without scan_en
+# ending on a synchronizer first stage, a flop in no chain and one without scan_en,
+# a spare island short of its mix with an untied input and a scan flop, and no
+# spares at all for the lanes
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -11,7 +13,7 @@ DIEAREA ( 0 0 ) ( 1689120 933660 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 3477 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 126000 N DO 3477 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 10080 918540 FS DO 3477 BY 1 STEP 480 0 ;
-COMPONENTS 11 ;
+COMPONENTS 14 ;
     - bank0 RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 132300 ) FS ;
     - bank1 RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 894560 132300 ) N ;
     - bank2 RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 730980 ) N ;
@@ -23,6 +25,9 @@ COMPONENTS 11 ;
     - flop4 sg13g2_sdfrbpq_1 + PLACED ( 1500000 11340 ) N ;
     - flop5 sg13g2_sdfrbpq_1 + PLACED ( 1600320 11340 ) N ;
     - buffer0 sg13g2_buf_4 + PLACED ( 1100160 11340 ) N ;
+    - spare_stream_0 sg13g2_nand2_1 + PLACED ( 700320 11340 ) N ;
+    - spare_stream_1 sg13g2_sdfrbpq_1 + PLACED ( 710400 11340 ) N ;
+    - spare_stream_tie1 sg13g2_tielo + PLACED ( 705120 11340 ) N ;
 END COMPONENTS
 PINS 9 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -44,7 +49,7 @@ PINS 9 ;
     - rs_valid + NET rs_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER Metal2 ( -100 0 ) ( 100 800 ) + PLACED ( 400320 0 ) N ;
 END PINS
-NETS 14 ;
+NETS 15 ;
     - clk ( PIN clk ) ( flop0 CLK ) ( flop1 CLK ) ( flop5 CLK ) ;
     - ring_clk ( PIN ring_clk ) ( buffer0 A ) ;
     - ring_clk_buffered ( buffer0 X ) ( flop2 CLK ) ( flop3 CLK ) ( flop4 CLK ) ;
@@ -59,5 +64,6 @@ NETS 14 ;
     - sv_start ( PIN sv_start ) ( flop0 D ) ;
     - rs_valid ( PIN rs_valid ) ( flop5 Q ) ;
     - loose ( flop4 D ) ( flop5 SCD ) ;
+    - spare_stream_tie1 ( spare_stream_tie1 L_LO ) ( spare_stream_0 A ) ;
 END NETS
 END DESIGN
