@@ -53,7 +53,8 @@ def reset_nets(netlist, prefixes):
     connections = RESET_NET.findall(text)
     if len(connections) != text.count(".RESET_B("):
         fail(f"cannot read every reset pin connection in {netlist}")
-    names = {net for net in connections if "'" not in net}
+    # Spare flops are held in reset by a tie cell, so their nets are left out
+    names = {net for net in connections if "'" not in net and not net.lstrip("\\").startswith("spare_")}
     if not names:
         fail(f"{netlist} has no flip-flop reset pin on a net")
     return [f"{prefix}.{name}" for prefix in prefixes for name in sorted(names)]
