@@ -37,6 +37,10 @@ proc part_clock_paths {lib} {
 proc balance_sinks {clock inside_min inside_max} {
     set sinks {}
     foreach pin [get_pins -quiet -hierarchical {*/CLK */A_CLK */B_CLK */clk}] {
+        # Spare flops have their clock tied low
+        if {[string match spare_* [get_full_name $pin]]} {
+            continue
+        }
         set clocks [get_property $pin clocks]
         if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} {
             continue

@@ -3,6 +3,10 @@
 proc clock_groups {clock} {
     set groups [dict create]
     foreach pin [get_pins -quiet -hierarchical {*/CLK */A_CLK */B_CLK */clk}] {
+        # Spare flops have their clock tied low
+        if {[string match spare_* [get_full_name $pin]]} {
+            continue
+        }
         set clocks [get_property $pin clocks]
         if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} {
             continue

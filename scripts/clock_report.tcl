@@ -121,7 +121,13 @@ if {[llength $srams] != $sram_count} {
     lappend failures "[llength $srams] SRAMs found, $sram_count expected"
 }
 set sinks {}
+# Spare flops, at either level, have their clock tied low and are left out
+set spare_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[regexp {(^|/)spare_[^/]*/CLK$} [get_full_name $pin]]} {
+        incr spare_pins
+        continue
+    }
     if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend sinks $pin
     }
@@ -260,7 +266,7 @@ set label [env_or LABEL ""]
 if {$label ne ""} {
     set label " ($label)"
 }
-puts "clock report $verdict$label: [join $figures {; }]; $flop_count flip-flops and [llength $sram_pins] clock pins of [llength $srams] SRAMs; limits $insertion_limit ns and $skew_limit ns; [llength $failures] failures"
+puts "clock report $verdict$label: [join $figures {; }]; $flop_count flip-flops ($spare_pins spare flip-flops left out) and [llength $sram_pins] clock pins of [llength $srams] SRAMs; limits $insertion_limit ns and $skew_limit ns; [llength $failures] failures"
 if {[llength $failures]} {
     exit 1
 }
