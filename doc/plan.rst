@@ -635,6 +635,73 @@ cell area of 259,400 um2, 54% and the 195 um channel, and the top's band of
 two partition outlines and the channel across, and of two partitions and
 the band upright.
 
+Spare cells
+-----------
+
+Spare cells let a late fix be made in the metal layers alone. They are not in
+the RTL. The place stage adds them right after global placement
+(``flow/spares.tcl``), in islands beside the logic that each would serve. An
+island is put at the centroid of its logic's cells, or at the nearest spot
+clear of macros, halos and blockages, and detailed placement then legalizes
+it with the rest.
+
+Every island is built from groups of 12 cells, which is enough for a small
+fix such as a gated enable, a changed select or one more register:
+
+==================  =====  ======
+Cell                Count  Inputs
+==================  =====  ======
+``sg13g2_nand2_1``  2      4
+``sg13g2_nor2_1``   2      4
+``sg13g2_inv_1``    2      2
+``sg13g2_buf_1``    1      1
+``sg13g2_mux2_1``   1      3
+``sg13g2_xor2_1``   1      2
+``sg13g2_a21oi_1``  1      3
+``sg13g2_o21ai_1``  1      3
+``sg13g2_dfrbp_1``  1      3
+==================  =====  ======
+
+We plan about 1% of each level's logic cells. The partition has 14,310, so
+three islands of four groups give 144 spares. The top has 14,093, so four
+islands of three groups give 144 as well.
+
+============  ========  ======================================  ======  ======  ====
+Level         Island    Logic served                            Groups  Spares  Ties
+============  ========  ======================================  ======  ======  ====
+solve_part    stream    ``port``, ``ring`` and the level's own  4       48      13
+                        cells
+solve_part    lanes     ``g_lane[*]``                           4       48      13
+solve_part    bank      ``g_bank[*]``                           4       48      13
+atria_ics     lookup    ``u_lookup``                            3       36      11
+atria_ics     collect   ``u_collect``                           3       36      11
+atria_ics     engine    ``u_engine``                            3       36      11
+atria_ics     ring      ``u_ring``                              3       36      11
+============  ========  ======================================  ======  ======  ====
+
+Every input is tied low by an ``sg13g2_tielo`` with at most 8 loads, the
+kit's fanout limit, and every output is left open. A group has 22 gate inputs
+and 3 flip-flop inputs, and the flip-flops get tie cells of their own. A
+partition island thus needs 11 ties for its 88 gate inputs and 2 for its 12
+flip-flop inputs, and a top island 9 and 2. The spares and their ties take
+2,090 um2 in a partition (0.13 points of utilization) and 2,127 um2 at the
+top.
+
+The flip-flop has a reset and no scan twin, so the chains never take it. Its
+clock, data and reset are tied low, which holds its output at 0. The gates,
+the tie cells and the gates' tie nets are dont_touch, so that repair,
+buffering and the tie split of the tree stage leave them alone. The
+flip-flops and their tie nets stay free, because a dont_touch flip-flop stops
+the tree builder (ODB-0370).
+
+Spares and their ties are named ``spare_ISLAND_N`` and ``spare_ISLAND_tieN``,
+and the tie nets like their tie cells. The checks find them by that name.
+Every stage from placement to the ECO checks that each island still holds its
+mix, tied and with open outputs, and stops on a miss. The flow's cell counts,
+``check_floorplan`` and its scan check count them apart from the logic, and
+the flow check and the scan shift simulation leave the spare flip-flops' tied
+clock and reset pins out.
+
 RTL freeze
 ----------
 
