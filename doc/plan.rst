@@ -695,7 +695,8 @@ flip-flops and their tie nets stay free, because a dont_touch flip-flop stops
 the tree builder (ODB-0370).
 
 Spares and their ties are named ``spare_ISLAND_N`` and ``spare_ISLAND_tieN``,
-and the tie nets like their tie cells. The checks find them by that name.
+and the tie nets ``spare_ISLAND_tieN_net``, since a Verilog netlist cannot
+give a net and a cell one name. The checks find them by these names.
 Every stage from placement to the ECO checks that each island still holds its
 mix, tied and with open outputs, and stops on a miss. The flow's cell counts,
 ``check_floorplan`` and its scan check count them apart from the logic, and

@@ -165,7 +165,7 @@ foreach island $islands {
         for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_loads} {
             set name spare_${island}_tie[incr ties]
             set tie [odb::dbInst_create $block $tielo $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm L_LO] connect $net
             set sum_x 0
             set sum_y 0
