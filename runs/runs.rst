@@ -252,3 +252,25 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - skew 0.543 ns, insertion 2.776 ns
      - Sign-off from an empty build
+   * - spares
+     - 2f2a745
+     - ``solve_part``
+     - GDS, whole sign-off: SIGNOFF FAIL on ``record`` alone
+     - +0.069
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 258,285 um2 cells, 53.9%, 183 spare cells and ties
+     - Spare cells at both levels
+   * - spares
+     - 2f2a745
+     - ``atria_ics``
+     - detailed placement
+     - +0.073
+     - 0
+     - -0.395
+     - 
+     - 
+     - 188 spare cells and ties in 4 islands
+     - Spare cells at both levels
