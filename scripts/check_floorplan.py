@@ -500,7 +500,9 @@ def check_spares(level, report, from_db):
     # Centroid of each island's logic
     sums = {island: [0, 0, 0] for island in islands}
     for inst in level.cells:
-        if inst.getName().startswith("spare_") or not inst.isPlaced():
+        master = inst.getMaster()
+        if inst.getName().startswith("spare_") or not inst.isPlaced() or is_filler(master) \
+                or master.getName() == "sg13g2_antennanp":
             continue
         unit = unit_of(inst.getName())
         for island, pattern in pairs:
