@@ -174,6 +174,18 @@ length. The chip's grid must therefore
 keep its own drop at the block's straps within the remaining budget of the
 chip.
 
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only fixes, 144 at the top in four
+islands and 144 in every partition in three, each with its own tie cells
+(the plan's "Spare cells" section gives the mix and places). They are named
+``spare_*`` in the handed-over netlists and layouts. Their inputs are tied
+low and their outputs are open, so a netlist check that flags unloaded
+outputs or constant registers may list them and can leave them out by that
+name. The spare flip-flops have a tied clock and appear as unclocked
+registers in a timing check.
+
 Power
 =====
 
