@@ -70,5 +70,13 @@ through the output buffer's read-pointer tree) and hold -0.395 ns, against
 +0.306 and -0.394 ns on the placed top without spares, read with this
 build's partition views. The top was not taken past placement, so the clock
 tree, routing and sign-off of the top with spares are not checked, and the
-flat timing and clock report scripts were not run on final views. The scan
-shift simulation passed as a dry run on both placed databases.
+flat timing and clock report scripts were not run on final views.
+
+The project's own checks were run as far as placed databases allow. The
+scan shift simulation passed as a dry run on both placed databases (228
+reset nets watched), and the same run with the reset watch of 197170d failed
+("a reset pin was asserted or unknown 1 times during the shift", 256 nets),
+because the spare flip-flops hold their reset tied low. The clock report's
+dry run left out the 60 spare flip-flops and failed only on insertion and
+skew, which a placed database without a tree cannot meet. ``xcheck`` passed,
+and ``signoff run --early`` passed (PARTIAL) at both levels.
