@@ -98,3 +98,5 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 place_delay_cells_at_srams
 
 eco_finish eco $eco_dir
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares eco
