@@ -85,10 +85,31 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 }
 puts "eco: $index SRAM outputs buffered at their pins"
 
+# Antenna diodes count as fanout to repair_design. On the partition it split
+# a net of 11 diodes and 6 gates with buffers 650 um from the driver, on nets
+# that this session cannot time, and setup fell from +0.72 to +0.07 ns at
+# sign-off, which leaves diodes out of fanout. The diodes are taken off
+# their nets for the repair and put back after it.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+        if {$net ne "NULL"} {
+            lappend diodes $pin $net
+            $pin disconnect
+        }
+    }
+}
+
 # Sign-off's extraction reads within 1% of this one on nets that the ECO
 # leaves alone, but the nets that it makes or reroutes have no parasitics
 # here, so slew and capacitance are repaired to 80% of their limits
 repair_design -slew_margin 20 -cap_margin 20
+foreach {pin net} $diodes {
+    $pin connect $net
+}
+puts "eco: [expr {[llength $diodes] / 2}] antenna diodes left out of the electrical repair"
 
 # Setup by sizing only, since new buffers would move routed neighbours. The
 # top's first build from an empty folder signed off at +0.075 ns, on a path
