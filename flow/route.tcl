@@ -58,9 +58,12 @@ repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route
     -sequence "unbuffer,sizeup,swap,buffer" -verbose
 route_again repair_timing
 
-# Hold moves with each new route, by 0.1 ns at the bank inputs, so what the
-# last one left is repaired once more. These few buffers are routed
-# incrementally, since a full route would move hold again.
+# Timing moves with each new route, so what the last one left is repaired
+# once more and routed incrementally, since a full route would move it
+# again. At the bank inputs hold moved by 0.1 ns. At the top, setup on the
+# engine's address path fell from +0.30 to -0.10 ns once the 250 hold
+# buffers were routed, and the ECO, which only sizes, cannot buffer it.
+repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeup,swap,buffer" -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental
 place_delay_cells_at_srams
