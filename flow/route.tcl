@@ -11,7 +11,7 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
 file mkdir $::env(OUT)/reports
 
-# Level hook, before routing
+# Level's antenna diodes
 set hook $::env(FLOW_DIR)/route_$::env(LEVEL).tcl
 if {[file exists $hook]} {
     source $hook
@@ -67,6 +67,14 @@ repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeu
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental
 place_delay_cells_at_srams
+
+# The level's diodes go in after every repair, since repair_design counts a
+# diode as fanout. At the top it split the net of a work SRAM data pin and
+# seven registers, and left an sg13g2_buf_1 driving the pin 444 um away
+# with 1.31 ns of slew.
+if {[info procs level_diodes] ne ""} {
+    level_diodes
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair_hold.rpt
 
