@@ -22,10 +22,10 @@ proc eco_finish {name out_dir} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
-        # Resized cells move as new ones do
+        # Resized and moved cells are legalized as new ones are
         set before [$inst getName]
         if {[dict exists $::eco_before $before] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $::eco_before $before] 0] eq [[$inst getMaster] getName]} {
+            && [dict get $::eco_before $before] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }

@@ -33,6 +33,11 @@ proc place_delay_cells_at_srams {} {
         }
         set pin [$load getBBox]
         set macro [[$load getInst] getBBox]
+        set cell [$inst getBBox]
+        set near [expr {20 * [$block getDbUnitsPerMicron]}]
+        if {abs([$pin xCenter] - [$cell xMin]) + abs([$pin yCenter] - [$cell yMin]) <= $near} {
+            continue
+        }
         if {[$pin yCenter] - [$macro yMin] < [$macro yMax] - [$pin yCenter]} {
             set y [expr {[$macro yMin] - [[$inst getMaster] getHeight]}]
         } else {
