@@ -85,6 +85,45 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 }
 puts "eco: $index SRAM outputs buffered at their pins"
 
+# SRAM inputs
+# An SRAM input may see 0.595 ns of slew at slow, a cell input 2.5 ns. On a
+# long net repair_design puts its buffer beside the driver and judges the new
+# net without parasitics: at the top it left a tag SRAM data pin 400 um from
+# an sg13g2_buf_1 at 0.996 ns. Every SRAM input over 0.42 ns on the
+# extraction gets a buffer beside its pin instead, so the long wire ends on
+# the buffer's input.
+set sram_input_slew 0.42
+set input_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set inputs 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {[get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $sram_input_slew} {
+        continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set db_net [$load getNet]
+    set macro [[$load getInst] getBBox]
+    set box [$load getBBox]
+    set name sram_input_buffer_[incr inputs]
+    set inst [odb::dbInst_create $block $input_buffer $name]
+    if {[$box yCenter] - [$macro yMin] < [$macro yMax] - [$box yCenter]} {
+        $inst setLocation [$box xCenter] [expr {[$macro yMin] - [$input_buffer getHeight]}]
+    } else {
+        $inst setLocation [$box xCenter] [$macro yMax]
+    }
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $load disconnect
+    $load connect $output
+    [$inst findITerm A] connect $db_net
+    [$inst findITerm X] connect $output
+    puts [format "eco: %s had %.3f ns of slew, now a buffer beside it" [get_full_name $pin] $slew]
+}
+puts "eco: $inputs SRAM inputs buffered at their pins"
+
 # Antenna diodes count as fanout to repair_design. On the partition it split
 # a net of 11 diodes and 6 gates with buffers 650 um from the driver, on nets
 # that this session cannot time, and setup fell from +0.72 to +0.07 ns at
