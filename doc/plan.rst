@@ -552,7 +552,37 @@ straps, which also reach the SRAMs' Metal4 supply pins, and TopMetal1 straps,
 which are its supply pins. The top's grid is TopMetal1 in the band and
 channels and TopMetal2 over the whole die. The top's SRAMs get a Metal5 macro
 grid. Static IR drop is 3% a rail over both levels, shared as 1.5% at the top
-and 1.5% in a partition.
+and 1.5% in a partition. The chip's grid joins the top's TopMetal2 straps
+only at the west and east edges, so the straps reach the die edge and the
+top's supply pins are their ends alone. The top's drop is then computed from
+those ends, over the straps' own resistance. A partition is fed from the
+top's straps, which cross its TopMetal1 pins every 75.6 um.
+
+Antenna protection
+------------------
+
+The kit's antenna deck takes a driver or diode as protection only where the
+gate's net joins it on the layer being etched or below, which is stricter
+than the tools' own check. Three kinds of net need a diode of their own:
+
+- A partition input. The top's wires reach it on the pin's layer (Metal2 or
+  Metal4) or above, so neither the top's driver nor a diode in the top
+  protects the first gate inside. Each input gets an ``sg13g2_antennanp``
+  beside its pin inside the partition, placed before global routing. The
+  clock inputs are left out, since their drivers stand 20 um from the pin.
+- A gate at the top that a partition drives, for the same reason seen from
+  the other side. The top's route stage puts a diode beside each.
+- An SRAM input whose driver stands more than 100 um away. The kit's deck
+  reads about 0.13 um2 of gate behind an SRAM pin, where the SRAM's LEF
+  states 0.20 um2, so a long Metal2 run to the pin can pass the tools'
+  check and break the rule in the GDS.
+
+The partition's abstract states, for each pin, the gate area and the
+diffusion area behind it (``flow/lef_antenna.py``), so that the top's
+antenna repair and sign-off see the partition's diodes and drivers. The
+stricter reading of the deck (``make antenna-strict``) lists every gate
+over a ratio of 200 in both levels' GDS and fails beyond 220, the most
+that may stand.
 
 First sizes
 -----------
@@ -702,6 +732,40 @@ mix, tied and with open outputs, and stops on a miss. The flow's cell counts,
 ``check_floorplan`` and its scan check count them apart from the logic, and
 the flow check and the scan shift simulation leave the spare flip-flops' tied
 clock and reset pins out.
+
+Metal-only changes
+------------------
+
+A change to a released layout keeps its base layers, so that only metal
+masks are made again. The base layers are every layer up to and including
+Cont (Activ, GatPoly, the implants and wells, and the contacts), together
+with the cells' places. A change may touch Metal1 to Metal5 and Via1 to
+Via4. TopMetal1, TopMetal2 and their vias carry the supply grid and stay as
+they are.
+
+Such a change is made as an ECO on the routed database of the release, in
+four steps:
+
+1. The RTL change goes in ``eco/`` as a patch, which make applies to a copy
+   of the RTL. It is synthesized to find the registers and gates that the
+   fix needs.
+2. A script on the routed database (``eco/NAME.tcl``) disconnects the
+   chosen spares from their tie nets and connects them to the logic, then
+   reroutes only the touched nets: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on each touched net, ``global_route
+   -end_incremental``, ``detailed_route``. No cell is placed or moved.
+3. The GDS, the views and the project's own checks are made from the
+   patched database as for a release.
+4. Its own sign-off configuration includes the same locked limits, names the
+   patched RTL and database, and has a ``[frozen]`` table with the release's
+   routed database as ``start``, ``keep = ["base_layers", "pins",
+   "outline"]`` and the supply layers (TopMetal1, TopVia1, TopMetal2 and
+   TopVia2) under ``layers``, and lists the used spares under ``except``
+   with the reason.
+
+The spares nearest the changed logic are taken first, and a fix that needs
+more than one island's mix is split over two islands only where the wire
+between them meets timing.
 
 RTL freeze
 ----------

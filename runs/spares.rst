@@ -48,7 +48,9 @@ fanout and split the net with two ``sg13g2_buf_1`` at (1423.7, 351.5) um,
 650 um from the driver. Their nets have no extracted parasitics in the ECO
 session, so its setup repair saw no miss, and sign-off read 0.59 ns in one
 of them. The run without spares had no diode on that net. The slack check
-still passes. The miss stands in ``signoff/pending``.
+still passes. The miss stood in ``signoff/pending`` until the ECO was
+changed to take the antenna diodes off their nets during its electrical
+repair (record "Release 1.1"), and the row was then removed.
 
 ===============================  ==================  ==================
 ``solve_part`` sign-off          no spares  with spares

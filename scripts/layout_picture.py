@@ -1,4 +1,4 @@
-"""Small PNG of a level's database: die, partitions, SRAMs, cells, buffers, fill and pins.
+"""Small PNG of a level's database: die, partitions, SRAMs, cells, buffers, spares, fill and pins.
 
 Run as: openroad -python -exit scripts/layout_picture.py --db X.odb --png X.png
 """
@@ -30,6 +30,7 @@ colors = {
     "fill": (225, 225, 225),
     "partition pin": (208, 0, 0),
     "port": (32, 32, 32),
+    "spare": (240, 200, 0),
 }
 
 # Each of the top's SRAMs in a colour of its own, so the data flow can be read
@@ -56,6 +57,8 @@ def paint(box, color, least=1):
 def kind_of(instance):
     master = instance.getMaster()
     name = master.getName()
+    if instance.getName().startswith("spare_"):
+        return "spare"
     if master.isBlock():
         return "macro"
     if master.isFiller() or name.startswith(("sg13g2_fill", "sg13g2_decap")):
@@ -66,12 +69,12 @@ def kind_of(instance):
 
 
 # Fill first, so that logic is drawn over it
-for order in ("fill", "cell", "buffer", "macro"):
+for order in ("fill", "cell", "buffer", "macro", "spare"):
     for instance in block.getInsts():
         if instance.isPlaced() and kind_of(instance) == order:
             box = instance.getBBox()
             color = sram_colors.get(instance.getMaster().getName(), colors[order])
-            paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), color)
+            paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), color, 2 if order == "spare" else 1)
 
 # Die frame
 for row in (0, height - 1):
