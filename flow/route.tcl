@@ -51,6 +51,15 @@ if {[buffer_slow_clock_pins sg13g2_buf_8 $clock_pin_slew]} {
 
 # Electrical limits
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
+
+# The level's diodes go in after repair_design, which counts a diode as
+# fanout: at the top it split the net of a work SRAM data pin and seven
+# registers, and left an sg13g2_buf_1 driving the pin 444 um away with
+# 1.31 ns of slew. Timing repair still sees them: put in after every
+# repair, they left the top at -0.03 ns at the end of global routing.
+if {[info procs level_diodes] ne ""} {
+    level_diodes
+}
 route_again repair_design
 
 # Setup and hold
@@ -67,14 +76,6 @@ repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeu
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental
 place_delay_cells_at_srams
-
-# The level's diodes go in after every repair, since repair_design counts a
-# diode as fanout. At the top it split the net of a work SRAM data pin and
-# seven registers, and left an sg13g2_buf_1 driving the pin 444 um away
-# with 1.31 ns of slew.
-if {[info procs level_diodes] ne ""} {
-    level_diodes
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair_hold.rpt
 
