@@ -34,14 +34,6 @@ report_check_types -max_capacitance -max_slew -violators
 source $::env(FLOW_DIR)/eco_route.tcl
 eco_begin
 
-# Setup by sizing only, since new buffers would move routed neighbours. The
-# top's first build from an empty folder signed off at +0.075 ns, on a path
-# through weak gates on long nets (a sg13g2_nand3_1 into 110 fF). It runs
-# first, while every net still has its extracted parasitics: after the edits
-# below, the nets they make are timed without wires, and a later repair saw
-# an engine path at +0.315 ns that the extraction had read at -0.05 ns.
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -verbose
-
 # SRAM outputs
 # An SRAM data output may drive 64 fF. repair_design buffers a long output
 # net at a distance, which leaves the wire from the pin: on the top's first
@@ -158,6 +150,10 @@ foreach {pin net} $diodes {
 }
 puts "eco: [expr {[llength $diodes] / 2}] antenna diodes left out of the electrical repair"
 
+# Setup by sizing only, since new buffers would move routed neighbours. The
+# top's first build from an empty folder signed off at +0.075 ns, on a path
+# through weak gates on long nets (a sg13g2_nand3_1 into 110 fF).
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 place_delay_cells_at_srams
 
