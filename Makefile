@@ -197,7 +197,7 @@ GDS_atria_ics := $(PART_FINAL)/solve_part.gds $(addprefix $(SRAM_DIR)/gds/,$(add
 # The layout that GDS, sign-off and hand-off read: the partition's as
 # routed, the top's after its ECO
 LAYOUT_solve_part := $(OUT_ROOT)/solve_part/eco
-LAYOUT_atria_ics := $(OUT_ROOT)/atria_ics/eco
+LAYOUT_atria_ics := $(OUT_ROOT)/atria_ics/eco/antenna
 
 define finish_rules
 .PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1)
@@ -242,10 +242,10 @@ $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 # ECO of the routed top on its extracted parasitics, each corner extracted
 # in a session of its own: first the partitions' clock pins are trimmed,
 # then hold and capacitance are repaired on the trimmed layout
-ECO := $(LAYOUT_atria_ics)
+ECO := $(OUT_ROOT)/atria_ics/eco
 ECO_CLOCK := $(ECO)/clock
 .PHONY: eco-atria_ics
-eco-atria_ics: $(ECO)/final.odb
+eco-atria_ics: $(LAYOUT_atria_ics)/final.odb
 define eco_extract
 	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(1) ECO_DIR=$(2) CORNER=slow $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/atria_ics/logs/$(3)_extract_slow.log)
 	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(1) ECO_DIR=$(2) CORNER=fast $(OPENROAD) flow/eco_extract.tcl,$(OUT_ROOT)/atria_ics/logs/$(3)_extract_fast.log)
@@ -269,6 +269,14 @@ $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: LEVEL := atria_ics
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/slow.spef $(ECO)/fast.spef $(OUT_ROOT)/atria_ics/eco.sha
 	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(ECO_CLOCK)/final.odb ECO_DIR=$(ECO) $(OPENROAD) flow/eco.tcl,$(OUT_ROOT)/atria_ics/logs/eco.log)
 	@grep -E "^eco" $(OUT_ROOT)/atria_ics/logs/eco.log
+
+# The top's antenna nets that the ECO's repair rounds left, routed again
+$(OUT_ROOT)/atria_ics/eco_antenna.sha: FORCE
+	$(call stamp,$(COMMON) flow/settings_atria_ics.tcl flow/eco_antenna.tcl flow/spare_check.tcl)
+$(LAYOUT_atria_ics)/final.odb $(LAYOUT_atria_ics)/final.def $(LAYOUT_atria_ics)/final.v &: LEVEL := atria_ics
+$(LAYOUT_atria_ics)/final.odb $(LAYOUT_atria_ics)/final.def $(LAYOUT_atria_ics)/final.v &: $(ECO)/final.odb $(OUT_ROOT)/atria_ics/eco_antenna.sha
+	$(call logged,env $(atria_ics_ENV) ECO_INPUT=$(ECO)/final.odb ECO_DIR=$(LAYOUT_atria_ics) $(OPENROAD) flow/eco_antenna.tcl,$(OUT_ROOT)/atria_ics/logs/eco_antenna.log)
+	@grep -E "^eco antenna" $(OUT_ROOT)/atria_ics/logs/eco_antenna.log
 
 # ECO of the routed partition: hold and capacitance repair on its extracted
 # parasitics. The first make signoff from an empty build missed hold by

@@ -53,21 +53,21 @@ model:
 # signed-off layouts, so make signoff must have run first.
 HANDOFF := $(OUT_ROOT)/handoff
 HANDOFF_LOGS := $(OUT_ROOT)/handoff_logs
-TOP_FINAL := $(ECO)/final
+TOP_FINAL := $(LAYOUT_atria_ics)/final
 TOP_FINAL_VIEWS := $(addprefix $(TOP_FINAL)/atria_ics,.lef _slow.lib _typ.lib _fast.lib)
 
 .PHONY: handoff handoff-bad handoff-trial
-$(TOP_FINAL_VIEWS) &: $(ECO)/final.odb flow/views_final.tcl constraints/atria_ics.sdc
+$(TOP_FINAL_VIEWS) &: $(LAYOUT_atria_ics)/final.odb flow/views_final.tcl constraints/atria_ics.sdc
 	@for corner in slow typ fast; do \
 		echo "views_final $$corner atria_ics"; \
-		env $(atria_ics_ENV) OUT=$(ECO) CORNER=$$corner $(OPENROAD) flow/views_final.tcl \
+		env $(atria_ics_ENV) OUT=$(LAYOUT_atria_ics) CORNER=$$corner $(OPENROAD) flow/views_final.tcl \
 			> $(OUT_ROOT)/atria_ics/logs/views_final_$$corner.log 2>&1 \
 			|| { tail -20 $(OUT_ROOT)/atria_ics/logs/views_final_$$corner.log; exit 1; }; \
 	done
 
 # Stand-alone constraints of each level and mode, written from the routed
 # database with the parasitics of every corner
-HANDOFF_DB_atria_ics := $(ECO)/final.odb
+HANDOFF_DB_atria_ics := $(LAYOUT_atria_ics)/final.odb
 HANDOFF_DB_solve_part := $(LAYOUT_solve_part)/final.odb
 HANDOFF_VIEWS_atria_ics := $(TOP_FINAL)
 HANDOFF_VIEWS_solve_part := $(PART_FINAL)
@@ -88,9 +88,9 @@ $(foreach level,atria_ics solve_part,$(foreach mode,func shift,$(eval $(call han
 # Pin assignment of both levels, and the partition's pins in its four places
 HANDOFF_PINS := $(TOP_FINAL)/atria_ics_pins.def $(TOP_FINAL)/atria_ics_pins.csv $(TOP_FINAL)/solve_part_placements.csv \
 	$(PART_FINAL)/solve_part_pins.def $(PART_FINAL)/solve_part_pins.csv
-$(HANDOFF_PINS) &: $(ECO)/final.odb $(LAYOUT_solve_part)/final.odb scripts/handoff_pins.py
+$(HANDOFF_PINS) &: $(LAYOUT_atria_ics)/final.odb $(LAYOUT_solve_part)/final.odb scripts/handoff_pins.py
 	@mkdir -p $(HANDOFF_LOGS)
-	@openroad -python -exit -threads $(THREADS) scripts/handoff_pins.py --top-db $(ECO)/final.odb \
+	@openroad -python -exit -threads $(THREADS) scripts/handoff_pins.py --top-db $(LAYOUT_atria_ics)/final.odb \
 		--part-db $(LAYOUT_solve_part)/final.odb --top-out $(TOP_FINAL) --part-out $(PART_FINAL) \
 		> $(HANDOFF_LOGS)/pins.log 2>&1 || { tail -25 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	@grep "^handoff pins" $(HANDOFF_LOGS)/pins.log
@@ -106,7 +106,7 @@ handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) 
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/reports/flat_timing
 	cp $(OUT_ROOT)/atria_ics/final.gds $(HANDOFF)/atria_ics.gds
-	cp $(ECO)/final.v $(HANDOFF)/atria_ics.v
+	cp $(LAYOUT_atria_ics)/final.v $(HANDOFF)/atria_ics.v
 	cp $(LAYOUT_solve_part)/final.v $(HANDOFF)/solve_part.v
 	cp $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds $(HANDOFF)/
 	cp $(TOP_FINAL)/atria_ics_*.spef $(PART_FINAL)/solve_part_*.spef $(HANDOFF)/
@@ -115,7 +115,7 @@ handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) 
 	cp -p $(HANDOFF_CLOCK) $(HANDOFF)/reports/clock_report.log
 	$(PYTHON) scripts/handoff_check_sdc.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS)/sdc \
 		$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDCS)))
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --top-db $(ECO)/final.odb \
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --top-db $(LAYOUT_atria_ics)/final.odb \
 		--part-db $(LAYOUT_solve_part)/final.odb --top-views $(TOP_FINAL) --part-views $(PART_FINAL) \
 		--top-signoff $(OUT_ROOT)/signoff-atria_ics --part-signoff $(OUT_ROOT)/signoff-solve_part
 

@@ -15,7 +15,7 @@ STAGES = {
                    "eco/final/solve_part_typ.lib", "eco/final/solve_part_fast.lib"],
     "atria_ics": ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "global_place.odb", "place.odb",
                   "cts_tree.odb", "cts.odb", "grt_first.odb", "grt.odb", "route_first.odb", "final.odb",
-                  "eco/clock/final.odb", "eco/final.odb", "eco/final.v", "final.gds"],
+                  "eco/clock/final.odb", "eco/final.odb", "eco/antenna/final.odb", "eco/antenna/final.v", "final.gds"],
 }
 
 

@@ -8,7 +8,7 @@ part_views = "build/solve_part/eco/final"
 
 [files]
 synth = "build/atria_ics/synth.v"
-odb = "build/atria_ics/eco/final.odb"
+odb = "build/atria_ics/eco/antenna/final.odb"
 gds = "build/atria_ics/final.gds"
 
 # Model engine and output block in scan shift, at the same budgets as in func
