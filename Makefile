@@ -336,8 +336,8 @@ antenna-strict: $(OUT_ROOT)/solve_part/final.gds $(OUT_ROOT)/atria_ics/final.gds
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
 	@status=0; \
 	for level in solve_part atria_ics; do \
-		klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(OUT_ROOT)/$$level/final.gds -rd topcell=$$level \
-			-rd report=$(ANTENNA_STRICT)/$$level.lyrdb > $(ANTENNA_STRICT)/$$level.log 2>&1 || { tail -5 $(ANTENNA_STRICT)/$$level.log; exit 1; }; \
+		klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $(OUT_ROOT))/$$level/final.gds -rd topcell=$$level \
+			-rd report=$(abspath $(ANTENNA_STRICT))/$$level.lyrdb > $(ANTENNA_STRICT)/$$level.log 2>&1 || { tail -5 $(ANTENNA_STRICT)/$$level.log; exit 1; }; \
 		dbs="$(ANTENNA_DB_solve_part)"; [ $$level = atria_ics ] && dbs="$(ANTENNA_DB_atria_ics)"; \
 		echo "$$level:"; \
 		openroad -python -exit -threads 1 scripts/antenna_report.py $(ANTENNA_STRICT)/$$level.lyrdb \
