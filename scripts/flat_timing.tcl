@@ -84,8 +84,9 @@ foreach line [split $annotation \n] {
     if {![llength $pin]} {
         error "flat_timing: cannot find the unannotated driver $name"
     }
+    # A spare cell's open output is listed too, and its net reads as NULL
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend unannotated [get_full_name $pin]
     }
 }
