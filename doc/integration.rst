@@ -158,21 +158,60 @@ that its side pins can be reached on Metal3 and Metal5 and its south pins on
 Metal2 and Metal4.
 
 ``VDD`` and ``VSS`` are TopMetal2 straps, 2.2 um wide, running east to west
-over the whole block at a pitch of 75.6 um. They are the block's supply
-pins and end at its west and east edges, where the chip's grid must join
-them, on TopMetal2, with straps of the same width at the same heights or
-wider. Below them, TopMetal1 straps at the same pitch run north to south
-in the band and channels and feed the rails. Each partition's supply pins
-are its own TopMetal1 straps, which the TopMetal2 straps join by vias, and
-the top's SRAMs get a Metal5 grid of their own.
+over the whole block at a pitch of 75.6 um, 30 of ``VDD`` and 31 of ``VSS``.
+They reach the block's west and east edges, and the block's supply pins are
+their ends: a 2 um long pin on TopMetal2 at each end of each strap, 60 for
+``VDD`` and 62 for ``VSS``. The chip's grid must join every strap at both
+ends, on TopMetal2, with straps of the same width at the same heights or
+wider. ``atria_ics_pins.def`` in the hand-off gives each feed point. Below
+the straps, TopMetal1 straps at the same pitch run north to south in the
+band and channels and feed the rails. Each partition's supply pins are its
+own TopMetal1 straps, which the TopMetal2 straps join by vias, and the top's
+SRAMs get a Metal5 grid of their own.
 
 The static IR drop budget is 3% of the supply a rail over both levels,
-shared as 1.5% at the top and 1.5% inside a partition. Sign-off measured
-0.121% at the top and 0.106% in a partition (runs ``signoff-atria_ics-5``
-and ``signoff-solve_part-7``), with every strap held at the supply over its
-length. The chip's grid must therefore
-keep its own drop at the block's straps within the remaining budget of the
-chip.
+shared as 1.5% at the top and 1.5% inside a partition. Sign-off computes the
+top's drop from the strap ends, so it includes the straps' own resistance
+along the whole 3,668 um. The chip's grid must keep its own drop at the
+strap ends within the remaining budget of the chip.
+
+The drop that sign-off computed on the 1.1 candidate (runs
+``signoff-atria_ics-6`` and ``signoff-solve_part-8``), and on 1.0's layout
+when it was fed the same way:
+
+==============================  ================  ==========================
+Layout                          Static drop       Worst point
+==============================  ================  ==========================
+top, 1.1 candidate              0.504% (6.05 mV)  ``VSS`` at 2,173, 1,160 um
+top, 1.0 fed at the strap ends  0.463% (5.56 mV)  ``VSS`` at 2,356, 1,054 um
+one partition                   0.103% (1.24 mV)  ``VDD`` at 1,286, 363 um
+==============================  ================  ==========================
+
+The worst point lies in the band under the engine, about 1,500 um from the
+nearer edge. Top and partition together drop 0.61%, against the 3% a rail
+over both levels.
+
+Antenna protection
+==================
+
+Every partition input has an antenna diode beside its pin inside the
+partition, and the partition's LEF states for each pin the gate area and
+the diffusion area behind it (``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on
+the pin's layer). A chip-level antenna check of the block's abstract
+therefore sees what lies behind each pin.
+
+==================================  =====  ======================  ======================
+Partition pins                      Count  Gate area, um2          Diffusion area, um2
+==================================  =====  ======================  ======================
+Inputs (diode beside the pin)       353    0.109 to 0.213          2.0154 (the diode)
+``scan_mode`` (diode, no gate)      1      none                    2.0154
+``clk`` and ``ring_clk``            2      2.902 and 1.451         none
+Outputs                             100    none                    0.7086 (the driver)
+==================================  =====  ======================  ======================
+
+The clock inputs carry no diode, since the block drives them from 20 um
+away. The top's own gates that a partition drives each have a diode beside
+them in the top.
 
 Spare cells
 ===========
@@ -185,6 +224,28 @@ low and their outputs are open, so a netlist check that flags unloaded
 outputs or constant registers may list them and can leave them out by that
 name. The spare flip-flops have a tied clock and appear as unclocked
 registers in a timing check.
+
+==========  =======  ===================================  =========================
+Level       Island   Beside                               Holds
+==========  =======  ===================================  =========================
+atria_ics   lookup   ``u_lookup``                         36 spares and 11 ties
+atria_ics   collect  ``u_collect``                        36 spares and 11 ties
+atria_ics   engine   ``u_engine``                         36 spares and 11 ties
+atria_ics   ring     ``u_ring``                           36 spares and 11 ties
+solve_part  stream   the partition's port and stream      48 spares and 13 ties
+                     control
+solve_part  lanes    the MAC lanes (``g_lane[*]``)        48 spares and 13 ties
+solve_part  bank     the bank interface (``g_bank[*]``)   48 spares and 13 ties
+==========  =======  ===================================  =========================
+
+A metal-only change to a delivered block keeps every layer up to and
+including Cont and the cells' places, and may touch Metal1 to Metal5 and
+Via1 to Via4 only. TopMetal1, TopMetal2 and their vias carry the supply
+grid and stay as delivered. Such a change is made and signed off in this
+project as an ECO on the routed database, with its RTL change as a patch in
+``eco/`` and a sign-off configuration of its own whose ``[frozen]`` table
+keeps the base layers (Atria-ICS specification and plan, "Metal-only
+changes"). The chip then receives new metal masks only.
 
 Power
 =====

@@ -274,3 +274,58 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - 188 spare cells and ties in 4 islands
      - Spare cells at both levels
+   * - rebuild-1.0
+     - 197170d
+     - both
+     - ``make signoff`` from an empty build: partition SIGNOFF PASS, top SIGNOFF FAIL on ``electrical`` (work SRAM ``B_ADDR[1]`` 0.610 ns); every database equal to the other machine's
+     - +0.143
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - top IR 0.131%, 0.463% fed at the strap ends
+     - Release 1.1
+   * - candidate-1
+     - 3058f52
+     - both
+     - ``make signoff`` from an empty build: partition passes every check but ``record`` (cell area +2.2%, run without ``--record``); top ECO stopped on seven delay cells off the site grid (DPL-0033), and with that mended by hand, top ``electrical`` failed (tag SRAM ``A_DIN[1]`` 0.996 ns)
+     - +0.567
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - partition 261,600 um2 cells; strict antenna 2 gates over 200, none over 220
+     - Release 1.1
+   * - signoff-solve_part-8
+     - fd9230a
+     - ``solve_part``
+     - ``make signoff`` from an empty build (1.1 candidate 5): SIGNOFF PASS; ``--release`` PASS
+     - +0.685
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 260,983 um2 cells, 54.1%, 144 spares; strict antenna 8 over 200, 2 over 220
+     - Release 1.1
+   * - signoff-atria_ics-6
+     - d36e015 (the top's antenna stage added to the same build)
+     - ``atria_ics``
+     - GDS after the ECO and the antenna stage, whole sign-off: SIGNOFF PASS
+     - +0.333
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 460,691 um2 cells, IR 0.504% from the strap ends; strict antenna 57 over 200, 48 over 220
+     - Release 1.1
+   * - flat-6
+     - 91d5ce0 (flat timing script), same build
+     - both
+     - flat timing, clock report, scan shift, reset X check, floorplan targets, electrical margins: all pass
+     - +0.398
+     - 0
+     - +0.063
+     - 
+     - 
+     - skew 0.490 ns, insertion 2.722 ns
+     - Release 1.1
