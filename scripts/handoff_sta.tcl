@@ -51,7 +51,8 @@ foreach line [split $annotation \n] {
     } else {
         error "handoff sta: cannot find the unannotated driver $name"
     }
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    # A spare cell's open output is listed too, and its net reads as NULL
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend unannotated [get_full_name $pin]
     }
 }
