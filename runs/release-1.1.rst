@@ -223,9 +223,11 @@ check counts as failures). The script now skips them (91d5ce0), and flat
 timing was run again on the same build. These are the runs
 ``signoff-solve_part-8``, ``signoff-atria_ics-6`` and ``flat-6``.
 
-``signoff run --release`` passed at the partition (29 checks, record
-runs/release-1.1/release-solve_part.txt). The strict antenna reading failed
-(runs/release-1.1/antenna-strict.txt), so 1.1 is not released:
+``signoff run --release`` passed at both levels on that build, each with
+its own output folder (29 checks at the partition and 30 at the top,
+runs/release-1.1/release-solve_part.txt and release-atria_ics.txt).
+runs/signoff.csv holds this run's figures. The strict antenna reading
+failed (runs/release-1.1/antenna-strict.txt), so 1.1 is not released:
 
 =================================  ========================  =============================================
 Figure (slow unless named)         1.0 (-7, -5, ``flat-5``)  1.1 candidate (-8, -6, ``flat-6``)
@@ -278,5 +280,11 @@ repair and sign-off saw no violation. Inside the partition one gate behind
 bank 3's address and control pins still reads 226.3 with the new diodes in.
 Both stay open (README, "Open items").
 
-Not run on this candidate: ``signoff run --release`` at the top, ``make
-handoff`` and ``make handoff-trial``, since 1.1 is not released.
+``make handoff`` failed on this build at first: the hand-off's own timing
+session named the spare cells' open outputs among unannotated drivers and
+warned 156 times a level, which its constraint check counts as failures.
+The session now skips them (22994ff), and on the same build ``make
+handoff`` and ``make handoff-trial`` then passed: the pins-only DEF shows
+the top's 122 supply pin shapes at the strap ends, and the top timed from
+the hand-off folder alone agrees with sign-off within 3 ps (limit 0.174 ns,
+runs/release-1.1/handoff-trial.txt).

@@ -108,7 +108,7 @@ the Runs page in runs/.
 | Size | about 15,000 cells a partition and at the top | 14,310 and 14,037 logic cells at synthesis; after the ECO 18,304 logic and buffer cells a partition and 23,554 at the top, with 144 spares apart at each level | synthesis, stage logs of the same build |
 | Power, workload at 115 MHz, typical | reported | top with its partitions 38.80 mW, one partition 5.85 mW | same runs |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 | bench passes; top 99.5% lines, 98.4% branches; mutants top 28/30 and 20/20, partition 27/30 and 18/20 | same runs |
-| Release bars | `signoff run --release` passes | partition SIGNOFF PASS (29 checks passed); 1.1 is not released | record "Release 1.1" |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS at both levels (29 and 30 checks passed); 1.1 is not released | record "Release 1.1" |
 
 ## Closed and open
 
