@@ -46,11 +46,12 @@ and locked limits and changes the layout of both levels in four ways:
 - Spare cells for metal-only changes: 144 at the top in four islands and
   144 in each partition in three, each beside the logic it would serve.
 
-The 1.1 candidate built from an empty folder at d36e015 (runs
+The 1.1 candidate, built from an empty folder at fd9230a with the top's
+antenna stage of d36e015 then run in the same build (runs
 `signoff-solve_part-8`, `signoff-atria_ics-6` and `flat-6`, record "Release
-1.1") is SIGNOFF PASS at both levels, with every own check passing. It is
-not released, because
-the kit's antenna deck read strictly (`make antenna-strict`) finds 57 gate
+1.1"), is SIGNOFF PASS at both levels, with every own check passing, and
+passes `signoff run --release` at both levels and the hand-off trial. It is
+not released, because the kit's antenna deck read strictly (`make antenna-strict`) finds 57 gate
 polygons over a ratio of 200 in the top's GDS, 48 of them beyond 220 (worst
 774.8), against 16 and 4 in 1.0. They are the first gates behind partition
 inputs, where the partition's new diode joins the net through Metal3 at up
@@ -83,10 +84,10 @@ record's own machine built a different top from placement on (record
 
 ## Targets and results
 
-Every figure comes from the 1.1 candidate built from an empty folder at
-d36e015 (runs `signoff-solve_part-8`, `signoff-atria_ics-6` and `flat-6`,
-record "Release 1.1"), unless the row names another run. The figures of
-1.0 are in that record's table. Run names and their records are listed on
+Every figure comes from the 1.1 candidate (fd9230a and d36e015, runs
+`signoff-solve_part-8`, `signoff-atria_ics-6` and `flat-6`, record
+"Release 1.1"), unless the row names another run. The figures of 1.0 are
+in that record's table. Run names and their records are listed on
 the Runs page in runs/.
 
 | Target | Requirement | Measured | Run |
