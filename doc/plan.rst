@@ -567,22 +567,30 @@ than the tools' own check. Three kinds of net need a diode of their own:
 
 - A partition input. The top's wires reach it on the pin's layer (Metal2 or
   Metal4) or above, so neither the top's driver nor a diode in the top
-  protects the first gate inside. Each input gets an ``sg13g2_antennanp``
-  beside its pin inside the partition, placed before global routing. The
-  clock inputs are left out, since their drivers stand 20 um from the pin.
+  protects the first gate inside. Each input, the clocks included, gets an
+  ``sg13g2_antennanp`` inside the partition whose site the floorplan
+  reserves: fixed in the first row straight above the pin, with its A pin
+  under the pin's track, so that the router's way from the pin to the gates
+  passes over it and joins it on the pin's layer. The route stage joins it
+  to the input's net once the repairs have run. A diode legalized after the
+  repairs stood up to 13 um aside and was joined through Metal3, which left
+  the first gate unprotected.
 - A gate at the top that a partition drives, for the same reason seen from
   the other side. The top's route stage puts a diode beside each.
-- An SRAM input whose driver stands more than 100 um away. The kit's deck
-  reads about 0.13 um2 of gate behind an SRAM pin, where the SRAM's LEF
-  states 0.20 um2, so a long Metal2 run to the pin can pass the tools'
-  check and break the rule in the GDS.
+- An SRAM input whose driver stands more than 100 um away. A long Metal2
+  run to the SRAM pin, with the driver and the diode joined through Metal3,
+  passes the tools' own check, which counts a diode wherever it joins, and
+  breaks the rule in the GDS. The diode is fixed with its A pin under the
+  SRAM pin's track, in the first row beyond the halo on the pin's side.
 
 The partition's abstract states, for each pin, the gate area and the
 diffusion area behind it (``flow/lef_antenna.py``), so that the top's
 antenna repair and sign-off see the partition's diodes and drivers. The
 stricter reading of the deck (``make antenna-strict``) lists every gate
 over a ratio of 200 in both levels' GDS and fails beyond 220, the most
-that may stand.
+that may stand. ``make diode-joins`` holds the routed partition to what its
+abstract states: from each input pin's layer upward, no gate behind the pin
+is reached without the pin's diode.
 
 First sizes
 -----------

@@ -135,4 +135,47 @@ foreach pin $pins {
 puts [format "pins: %d on the south edge from x %.2f to %.2f um, pitch %.2f um" \
     [llength $pins] $pin_first $pin_last $pin_pitch]
 
+# Input diode sites
+# The top's wires join an input on its pin's layer, so the first gate behind
+# the pin needs a diode that joins the pin on that layer or below. Placed
+# after the repairs, the diode was legalized up to 13 um from its pin and the
+# router joined it through Metal3, where the top's Metal2 and the partition's
+# 43 um of Metal2 reached a hold cell unprotected (774 under the strict deck).
+# Each input's diode site is reserved here, FIRM in the first row straight
+# above the pin with its A pin under the pin's track; the route stage joins
+# it to the input's net once the repairs have run (route_solve_part.tcl).
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_offset [expr {round(0.48 * $dbu)}]
+set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
+set reserved 0
+set last_end [dict create]
+foreach pin $pins {
+    set bterm [$block findBTerm $pin]
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {[$box xCenter] - $diode_offset}]
+    set placed 0
+    foreach row $rows {
+        set row_box [$row getBBox]
+        set y [$row_box yMin]
+        if {$x < [$row_box xMin] || $x + [$diode_master getWidth] > [$row_box xMax]
+                || ([dict exists $last_end $y] && [dict get $last_end $y] > $x)} {
+            continue
+        }
+        set inst [odb::dbInst_create $block $diode_master "input_diode_[incr reserved]"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict set last_end $y [expr {$x + [$diode_master getWidth]}]
+        set placed 1
+        break
+    }
+    if {!$placed} {
+        error "floorplan: no row above input $pin takes its diode"
+    }
+}
+puts "antennas: $reserved diode sites above the inputs"
+
 write_db $::env(OUT)/floorplan.odb

@@ -43,19 +43,20 @@ CHECK_SPEF_ENV = TOP_SPEF_SLOW=$(call check_top_spef,slow) PART_SPEF_SLOW=$(call
 	TOP_SPEF_FAST=$(call check_top_spef,fast) PART_SPEF_FAST=$(call check_part_spef,fast)
 
 .PHONY: signoff-scripts signoff-scripts-bad check-dry-run-views electrical-margins \
-	flat-timing flat-timing-bad clock-report clock-report-bad scan-sim scan-sim-bad xcheck xcheck-bad floorplan-final
+	flat-timing flat-timing-bad clock-report clock-report-bad scan-sim scan-sim-bad xcheck xcheck-bad floorplan-final \
+	diode-joins diode-joins-cases
 
 # Every check runs even when one before it fails
 signoff-scripts:
 	@status=0; \
-	for check in flat-timing clock-report scan-sim xcheck floorplan-final electrical-margins; do \
+	for check in flat-timing clock-report scan-sim xcheck floorplan-final electrical-margins diode-joins; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 signoff-scripts-bad:
 	@status=0; \
-	for check in flat-timing-bad clock-report-bad scan-sim-bad xcheck-bad; do \
+	for check in flat-timing-bad clock-report-bad scan-sim-bad xcheck-bad diode-joins-cases; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -213,3 +214,26 @@ electrical-margins: $(call check_top_spef,slow) $(call check_part_spef,slow)
 		$(CHECK_STA) scripts/electrical_margins.tcl > $(CHECKS_OUT)/electrical_margins/atria_ics.log 2>&1 \
 		|| { tail -5 $(CHECKS_OUT)/electrical_margins/atria_ics.log; exit 1; }
 	@cat $(CHECKS_OUT)/electrical_margins/solve_part.txt $(CHECKS_OUT)/electrical_margins/atria_ics.txt
+
+# Diode joins at the partition's inputs, on the routed partition's DEF: from
+# each input pin's layer upward, no gate behind the pin is reached without
+# the pin's diode, as the partition's abstract states. Its cases, a diode
+# joined on Metal2 and one joined only through Metal3, run in CI.
+DIODE_JOIN_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+diode-joins: $(LAYOUT_solve_part)/final.def
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) scripts/diode_joins.py --def $< $(DIODE_JOIN_LEFS) --label "$(CHECK_LABEL)" \
+		> $(CHECKS_OUT)/diode_joins.txt; status=$$?; tail -2 $(CHECKS_OUT)/diode_joins.txt; exit $$status
+
+diode-joins-cases:
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) scripts/diode_joins.py --def tests/cases/diode_joins/good.def $(DIODE_JOIN_LEFS) --label "good case" \
+		|| { echo "diode joins failed its good case"; exit 1; }
+	@if $(PYTHON) scripts/diode_joins.py --def tests/cases/diode_joins/bad.def $(DIODE_JOIN_LEFS) --label "bad case" \
+		> $(CHECKS_OUT)/diode_joins_bad.txt 2>&1; then \
+		cat $(CHECKS_OUT)/diode_joins_bad.txt; echo "diode joins passed its bad case"; exit 1; \
+	fi
+	@grep -q "reaches gate_1/A through Metal2 and below without its diode" $(CHECKS_OUT)/diode_joins_bad.txt \
+		|| { cat $(CHECKS_OUT)/diode_joins_bad.txt; echo "diode joins missed the diode joined through Metal3"; exit 1; }
+	@tail -1 $(CHECKS_OUT)/diode_joins_bad.txt
+	@echo "diode joins failed the bad case on the diode joined through Metal3"
