@@ -194,24 +194,28 @@ over both levels.
 Antenna protection
 ==================
 
-Every partition input has an antenna diode beside its pin inside the
-partition, and the partition's LEF states for each pin the gate area and
-the diffusion area behind it (``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on
-the pin's layer). A chip-level antenna check of the block's abstract
-therefore sees what lies behind each pin.
+Every partition input, the clocks included, has an antenna diode inside the
+partition, fixed in the first row straight above its pin and joined to the
+pin on the pin's own layer (Metal2 or Metal4), so that it protects every
+gate behind the pin while the top's wires are etched. ``make diode-joins``
+checks that join on the routed partition. The partition's LEF states for
+each pin the gate area and the diffusion area behind it
+(``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on the pin's layer). A
+chip-level antenna check of the block's abstract therefore sees what lies
+behind each pin. The figures below are those of the 1.1 LEF (d2de2dd).
 
 ==================================  =====  ======================  ======================
 Partition pins                      Count  Gate area, um2          Diffusion area, um2
 ==================================  =====  ======================  ======================
-Inputs (diode beside the pin)       353    0.109 to 0.213          2.0154 (the diode)
+Inputs (diode above the pin)        352    0.109 to 0.361          2.0154 (the diode)
+``scan_en`` (two diodes)            1      0.575                   4.0308
 ``scan_mode`` (diode, no gate)      1      none                    2.0154
-``clk`` and ``ring_clk``            2      2.902 and 1.451         none
+``clk`` and ``ring_clk``            2      2.902 and 1.451         2.0154
 Outputs                             100    none                    0.7086 (the driver)
 ==================================  =====  ======================  ======================
 
-The clock inputs carry no diode, since the block drives them from 20 um
-away. The top's own gates that a partition drives each have a diode beside
-them in the top.
+The top's own gates that a partition drives each have a diode beside them
+in the top.
 
 Spare cells
 ===========
