@@ -2,34 +2,34 @@ name,figure,value
 atria_ics,bench_mac_lanes,4
 atria_ics,bench_solve_interval_cycles,16
 atria_ics,bench_solve_latency_cycles,27
-atria_ics,cell_area_um2,460691
+atria_ics,cell_area_um2,463351
 atria_ics,core_area_um2,8.40825e+06
 atria_ics,die_area_um2,8.45804e+06
-atria_ics,excepted_endpoints,1758
+atria_ics,excepted_endpoints,1760
 atria_ics,exceptions,8
-atria_ics,hold_slack_ns,0.119069
+atria_ics,hold_slack_ns,0.063194
 atria_ics,max_delays_ns,8.695
 atria_ics,period_ns,8.695
-atria_ics,power_mw,38.8048
-atria_ics,setup_slack_ns,0.333024
+atria_ics,power_mw,38.4288
+atria_ics,setup_slack_ns,0.299731
 atria_ics,solve_interval_times_lanes,64
 atria_ics,solve_latency_over_mac_cycles,11
 atria_ics,synth_cells,14873
-atria_ics,timed_endpoints,18464
-atria_ics,wire_length_um,2.91683e+06
+atria_ics,timed_endpoints,18465
+atria_ics,wire_length_um,2.92653e+06
 solve_part,bench_mac_lanes,4
 solve_part,bench_solve_interval_cycles,16
 solve_part,bench_solve_latency_cycles,27
-solve_part,cell_area_um2,260983
+solve_part,cell_area_um2,261281
 solve_part,core_area_um2,1.59363e+06
 solve_part,die_area_um2,1.65231e+06
 solve_part,excepted_endpoints,64
 solve_part,exceptions,4
-solve_part,hold_slack_ns,0.062273
+solve_part,hold_slack_ns,0.0551
 solve_part,max_delays_ns,8.695
 solve_part,period_ns,8.695
-solve_part,power_mw,5.84951
-solve_part,setup_slack_ns,0.684859
+solve_part,power_mw,5.76415
+solve_part,setup_slack_ns,0.515215
 solve_part,synth_cells,15053
 solve_part,timed_endpoints,7004
-solve_part,wire_length_um,1.08204e+06
+solve_part,wire_length_um,1.0812e+06
