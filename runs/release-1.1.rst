@@ -5,16 +5,17 @@ Release 1.1
 Release 1.0 was signed off by one run on one machine. This record covers
 why it did not reproduce elsewhere, the four changes of release 1.1 made in
 the layout (slew at the SRAM inputs, antenna protection inside the
-partition, the supply fed at the block's edges, spare cells), and the
-sign-off of 1.1 from an empty build folder. The RTL and the locked limits
-are those of 1.0.
+partition, the supply fed at the block's edges, spare cells), the
+candidates that led to it, and the sign-off of release 1.1 from an empty
+build folder (section "Sign-off of release 1.1"). The RTL and the locked
+limits are those of 1.0.
 
 1.0 rebuilt
 ===========
 
 ``make signoff THREADS=8 RECORD=1`` from a fresh clone of the 1.0 records
 (197170d) into an empty build folder ended with make's exit status 2 on
-another machine (15 cores, 47 GB). We ran the same command on this
+another machine (15 cores, 47 GB). The same command was run on this
 machine, and the top's placement stage a second time from the same
 partition views. Every stage's database came out equal to that machine's,
 byte for byte, on both runs:
@@ -43,7 +44,7 @@ The 1.0 record was made on an earlier machine, whose top came out
 different from placement on while its partition matched to the last digit.
 No checksum of that build was kept, so the stage where it parted cannot be
 named. The same tool binaries at the same thread count gave other
-placements there, which we put down to the processor's floating-point
+placements there, which is put down to the processor's floating-point
 arithmetic. That is outside the flow's reach, so the design's margins must
 absorb it. ``make signoff`` now writes every stage's checksum to
 build/checksums.txt, and the release record keeps the list.
@@ -99,8 +100,9 @@ counts a driver or diode as protection only where it joins the gate's net
 on the etched layer or below. On the rebuild of 1.0 it found 14 gate
 polygons over 200 in the top's GDS and 10 in the partition's, with 226.4,
 the worst, on a gate behind bank 3's address pins inside the partition. The
-kit's deck reads that SRAM gate at 0.128 um2, where the SRAM's LEF gives
-0.20 um2, which is why check_antennas passed it::
+deck reads that SRAM gate at 0.20 um2, as the SRAM's LEF states.
+check_antennas passed it because it counts a driver or diode wherever it
+joins the net, and here the only ones join through Metal3::
 
     'Ant.b_Metal2'  polygon (1375.655,755.51;1375.655,756.495;1375.785,756.495;1375.785,755.51)
         m1_ratio 0.906  v1_ratio 0.359  m2_ratio 225.5  v2_ratio 0.180  sum_m1_m2 226.4  has_diode 0
@@ -116,13 +118,15 @@ the same partition: the input runs 43 um of Metal2 inside the partition to
 top's two diodes beside the pins of ``u_part1`` and ``u_part3``. The top
 of this rebuild put less Metal2 on that net, so it stayed under 200.
 
-Release 1.1 puts a diode inside the partition beside each of its 354
+The 1.1 candidate put a diode inside the partition beside each of its 354
 signal inputs (clocks aside), and beside every SRAM input whose driver
 stands more than 100 um away (220 in the partition, 82 at the top). The top
 keeps its diodes beside the gates that the partitions drive and drops those
 beside the partitions' inputs. The partition's LEF now states each pin's
 gate and diffusion areas, so the top's repair and sign-off's antenna check
-see them.
+see them. That was not enough (section "Sign-off of the 1.1 candidate"),
+and release 1.1 joins each diode on the pin's layer (section "Antenna
+diodes joined on the pin's layer").
 
 Supply fed at the block's edges
 ===============================
@@ -288,3 +292,131 @@ handoff`` and ``make handoff-trial`` then passed: the pins-only DEF shows
 the top's 122 supply pin shapes at the strap ends, and the top timed from
 the hand-off folder alone agrees with sign-off within 3 ps (limit 0.174 ns,
 runs/release-1.1/handoff-trial.txt).
+
+Antenna diodes joined on the pin's layer
+========================================
+
+The candidate's strict reading showed that a diode placed near a pin is not
+enough: it must join the net on the pin's layer. The design and flow of
+d2de2dd change three things (plan, "Antenna protection"):
+
+- The partition's floorplan reserves, for each of its 356 inputs, clocks
+  included, a diode site in the first row straight above the pin, with the
+  diode's A pin under the pin's track, and fixes it there
+  (``flow/floorplan_solve_part.tcl``). No later legalization moves it. The
+  route stage joins each diode to its input's net once the repairs have
+  run, matching diode and pin by position, and stops if one is unmatched
+  (``flow/route_solve_part.tcl``).
+- Each SRAM input whose driver stands more than 100 um away gets its diode
+  fixed with the A pin under the SRAM pin's track, in the first free row
+  beyond the halo on the pin's side (``flow/sram_inputs.tcl``).
+- ``make diode-joins`` reads the routed partition's DEF and fails if any
+  gate behind an input pin can be reached from the pin, on the pin's layer
+  or any layer above it, without passing the pin's diode. It passes on the
+  good case in tests/cases/diode_joins and fails on the bad one, both in CI.
+
+The partition's LEF then states each input's diode on the pin's layer,
+which is now true of every input, and the top keeps its own diode beside
+each gate that a partition drives.
+
+Sign-off of release 1.1
+=======================
+
+``make signoff THREADS=8 RECORD=1`` from a fresh clone of f1e46b2 (the
+design and flow of d2de2dd, with the integration notes' antenna section)
+into an empty build folder took 76 minutes and ended with make's exit
+status 0 (runs/release-1.1/signoff.txt). These are the runs
+``signoff-solve_part-9``, ``signoff-atria_ics-7`` and ``flat-7``::
+
+    SIGNOFF PASS solve_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS atria_ics: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    flat timing PASS: func setup WNS 0.366, func hold WNS 0.058, shift setup WNS 3.700, worst crossing 0.202 ns, 0 failures
+    clock report PASS: clk insertion 2.728 ns (slow), skew 0.539 ns (slow), partition pins 0.865 ns, inside 1.783 ns
+    diode joins PASS: each of 356 inputs reaches its gates only with its diode, on its pin's layer and every layer above
+
+An earlier run of the same design (d2de2dd) on another machine of this
+kind gave the same sign-off figures, to every digit that was kept of it
+(setup, hold, power, cell area, IR drop, flat timing, clock report,
+margins). Its build is gone, so its checksums cannot be set beside those in
+runs/release-1.1/checksums.txt.
+
+On the same build, ``signoff run --release`` passed at both levels, each
+with its own output folder (29 checks at the partition and 30 at the top,
+runs/release-1.1/release-solve_part.txt and release-atria_ics.txt), ``make
+handoff`` and ``make handoff-trial`` passed (the top timed from the
+hand-off folder alone agrees with sign-off within 2 ps, limit 0.174 ns,
+runs/release-1.1/handoff-trial.txt), and ``make antenna-strict`` passed
+(runs/release-1.1/antenna-strict.txt). runs/signoff.csv holds this run's
+figures.
+
+=================================  ========================  ========================  ==========================
+Figure (slow unless named)         1.0 (-7, -5, ``flat-5``)  Candidate (-8, -6, -6)    Release 1.1 (-9, -7, -7)
+=================================  ========================  ========================  ==========================
+Partition setup                    +0.719 ns                 +0.685 ns                 +0.515 ns
+Partition hold (fast)              +0.052 ns                 +0.062 ns                 +0.055 ns
+Top setup                          +0.135 ns                 +0.333 ns                 +0.300 ns
+Top hold (fast)                    +0.103 ns                 +0.119 ns                 +0.063 ns
+Flat func setup / hold             +0.135 / +0.060 ns        +0.398 / +0.063 ns        +0.366 / +0.058 ns
+Flat shift setup                   +3.285 ns                 +4.112 ns                 +3.700 ns
+Clock insertion, skew (flat)       2.776 ns, 0.543 ns        2.722 ns, 0.490 ns        2.728 ns, 0.539 ns
+Top IR drop                        0.121%, ideal straps      0.504% from strap ends    0.485% (5.81 mV) from strap ends
+Partition IR drop                  0.106%                    0.103%                    0.091%
+Power, top with partitions         38.87 mW                  38.80 mW                  38.43 mW
+Partition power                    5.86 mW                   5.85 mW                   5.76 mW
+Partition cell area, utilization   255,974 um2, 53.7%        260,983 um2, 54.1%        261,280 um2, 54.1%
+Top cell area                      467,881 um2               460,691 um2               463,351 um2
+Cells after the ECO, part / top    not recorded              18,304 / 23,554           18,317 / 23,690
+Spare cells and their ties         none                      144 and 39 / 144 and 44   144 and 39 / 144 and 44
+Slew margin left, partition / top  33.6% / -2.6% (rebuild)   26.5% / 15.6%             31.8% / 15.9%
+Capacitance margin left            55.0% / 38.1% (rebuild)   44.7% / 37.2%             53.4% / 35.0%
+Strict antenna, top GDS            16 over 200, 4 over 220   57 over 200, 48 over 220  4 over 200, 0 over 220
+Strict antenna, partition GDS      10 over 200, 2 over 220   8 over 200, 2 over 220    4 over 200, 0 over 220
+=================================  ========================  ========================  ==========================
+
+The cell counts are the stage logs' "logic and buffers", spares and their
+ties apart. The smallest electrical margins are ``g_bank[1]`` SRAM
+``A_DIN[34]`` (slew) and ``g_bank[3]`` SRAM ``A_DOUT[5]`` (capacitance) in
+the partition, and the tag SRAM's ``A_DIN[8]`` (slew) and the work SRAM's
+``A_DOUT[9]`` (capacitance) at the top (runs/release-1.1/margins.txt). The
+worst point of the top's drop is on ``VSS`` near 2,421, 1,130 um, in the
+band under the engine.
+
+Strict antenna reading, worst gates. The four left over 200 are two gate
+polygons each of two inputs of bank 0's SRAM inside the partition, read
+again in the top's GDS; no gate of the top's own reads over 200:
+
+=====  ==========================================  =====  =================================================
+1.0    Gate (rebuild of 1.0, both GDS)             1.1    Gate (release 1.1, both GDS)
+=====  ==========================================  =====  =================================================
+226.4  ``g_bank[3]`` SRAM, at 1375.65, 755.51 um   206.5  ``g_bank[0]`` SRAM, at 260.295, 317.79 um
+226.4  ``g_bank[3]`` SRAM, at 1375.65, 753.91 um   206.5  ``g_bank[0]`` SRAM, at 260.295, 315.765 um
+212.7  ``g_bank[3]`` SRAM, at 1363.92, 762.31 um   206.0  ``g_bank[0]`` SRAM, at 454.295, 317.79 um
+212.7  ``g_bank[3]`` SRAM, at 1363.92, 763.91 um   206.0  ``g_bank[0]`` SRAM, at 454.295, 315.765 um
+207.2  ``g_bank[0]`` SRAM, at 316.495, 317.79 um   none   (no fifth gate over 200)
+=====  ==========================================  =====  =================================================
+
+The 1.0 record of the other machine also had 292.4 at ``u_part3/hold4646``
+behind ``sv_current[158]``; in release 1.1 every partition input's diode
+joins on the pin's layer, and ``make diode-joins`` holds that for all 356.
+The two bank 0 inputs still read 206 with their diodes in. Why was not
+traced in this run; by the partition's own check, 7 of the 217 SRAM input
+diodes join their pin above Metal2. A ratio up to 220 may stand.
+
+What got worse, and why, as read from this run's reports:
+
+- Partition setup fell from +0.685 to +0.515 ns. The worst path runs from
+  ``product_step[1]`` through its fanout tree into lane 1's product adder
+  (``g_lane[1].lane/product_sum[8]``). In this layout the tree's last
+  stage is an ``sg13g2_buf_1`` (``place3566``) driving 164 fF, with 1.04 ns
+  of slew and 1.05 ns of delay; the path's logic is the candidate's. The
+  placement differs from the candidate's from the floorplan on, since the
+  356 fixed diode sites in the first row change the rows that the port
+  registers and their buffers get; that is the likely cause, read from
+  the report and not tried in a further run.
+- Top hold fell from +0.119 to +0.063 ns and flat hold from +0.063 to
+  +0.058 ns; both are above the 50 ps uncertainty that sign-off already
+  charges. Flat shift setup fell from 4.112 to 3.700 ns, with 3.7 ns still
+  to spare.
+- Clock skew rose from 0.490 to 0.539 ns, of 0.8 ns allowed, with the
+  partition pins' arrival at 0.865 ns (candidate 0.866) and the inside at
+  1.783 ns (1.857). Which flops set the spread was not traced.

@@ -329,3 +329,36 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - skew 0.490 ns, insertion 2.722 ns
      - Release 1.1
+   * - signoff-solve_part-9
+     - f1e46b2 (design and flow of d2de2dd)
+     - ``solve_part``
+     - ``make signoff`` from an empty build (release 1.1): SIGNOFF PASS; ``--release`` PASS; each input's diode joined on its pin's layer (``make diode-joins``)
+     - +0.515
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 261,280 um2 cells, 54.1%, 144 spares; strict antenna 4 over 200, none over 220
+     - Release 1.1
+   * - signoff-atria_ics-7
+     - f1e46b2, same build
+     - ``atria_ics``
+     - GDS after the ECO and the antenna stage, whole sign-off: SIGNOFF PASS; ``--release`` PASS; hand-off trial PASS
+     - +0.300
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 463,351 um2 cells, IR 0.485% from the strap ends; strict antenna 4 over 200 (all inside the partition), none over 220
+     - Release 1.1
+   * - flat-7
+     - f1e46b2, same build
+     - both
+     - flat timing, clock report, scan shift, reset X check, floorplan targets, electrical margins, diode joins: all pass
+     - +0.366
+     - 0
+     - +0.058
+     - 
+     - 
+     - skew 0.539 ns, insertion 2.728 ns
+     - Release 1.1
