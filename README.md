@@ -9,7 +9,7 @@ fallback inverse in slot 0 while a Gauss-Jordan engine rebuilds the missing
 inverse in the background. The design has a top level (`atria_ics`) and four
 identical hardened solve partitions (`solve_part`), with 19 SRAMs in all.
 
-![atria_ics as routed: partitions blue, tag SRAM teal, stamp SRAM purple, work SRAM magenta, partition pins red, the block's own pins black, cells orange, buffers green, spare islands yellow; the 1.1 candidate of d36e015](runs/pictures/atria_ics_routed.png)
+![atria_ics as routed: partitions blue, tag SRAM teal, stamp SRAM purple, work SRAM magenta, partition pins red, the block's own pins black, cells orange, buffers green, spare islands yellow; release 1.1 (run signoff-atria_ics-7)](runs/pictures/atria_ics_routed.png)
 
 Data flows west to east along the band: the model engine's pins on the west
 edge feed the lookup and its tag SRAM (teal), the injection broadcast and the
@@ -23,10 +23,12 @@ interface with its ports and registers, the integration notes, the
 verification plan, and the design review with the tests that cover each
 finding. Run records are in runs/, listed in its Runs page.
 
-## Release 1.1, not yet released
+## Release 1.1
 
-Release 1.0 (below) remains the released design. Release 1.1 keeps its RTL
-and locked limits and changes the layout of both levels in four ways:
+Release 1.1 is the design and flow of commit d2de2dd, signed off from an
+empty build folder at f1e46b2 (d2de2dd with the integration notes' antenna
+section), and tagged `v1.1` with its records. It keeps the RTL and locked
+limits of 1.0 and changes the layout of both levels in four ways:
 
 - Reproducible sign-off. The 1.0 sign-off failed on another machine, where a
   hold delay cell drove a work SRAM address pin over 213 um of wire. Delay
@@ -36,28 +38,29 @@ and locked limits and changes the layout of both levels in four ways:
   fanout, and the top's antenna nets that its repair leaves are routed
   again. The flow gives the same databases on every run at a fixed thread
   count, and `make signoff` writes each stage's checksum to
-  build/checksums.txt.
-- Antenna protection inside the partition: a diode beside each partition
-  input and each far-driven SRAM input, and the gate and diffusion areas
-  behind each pin stated in the partition's LEF.
+  build/checksums.txt (the release's list is in runs/release-1.1).
+- Antenna protection inside the partition: each of the partition's 356
+  inputs, the clocks included, has a diode fixed from the floorplan in the
+  first row straight above its pin and joined on the pin's layer, which
+  `make diode-joins` checks on the routed partition; each far-driven SRAM
+  input has a diode under its pin's track; and the partition's LEF states
+  the gate and diffusion areas behind each pin.
 - The supply fed where the chip joins it. The top's supply pins are the
   ends of its TopMetal2 straps on the west and east edges, so sign-off's IR
   drop counts the straps' resistance.
 - Spare cells for metal-only changes: 144 at the top in four islands and
   144 in each partition in three, each beside the logic it would serve.
 
-The 1.1 candidate, built from an empty folder at fd9230a with the top's
-antenna stage of d36e015 then run in the same build (runs
-`signoff-solve_part-8`, `signoff-atria_ics-6` and `flat-6`, record "Release
-1.1"), is SIGNOFF PASS at both levels, with every own check passing, and
-passes `signoff run --release` at both levels and the hand-off trial. It is
-not released, because the kit's antenna deck read strictly (`make antenna-strict`) finds 57 gate
-polygons over a ratio of 200 in the top's GDS, 48 of them beyond 220 (worst
-774.8), against 16 and 4 in 1.0. They are the first gates behind partition
-inputs, where the partition's new diode joins the net through Metal3 at up
-to 13 um from the pin, while the top no longer puts a diode beside those
-pins. The partition's LEF states the diode's diffusion on the pin's layer,
-so the top's own antenna check and sign-off's pass them. See "Open items".
+`make signoff THREADS=8 RECORD=1` from an empty build folder (runs
+`signoff-solve_part-9`, `signoff-atria_ics-7` and `flat-7`, record
+"Release 1.1", section "Sign-off of release 1.1") is SIGNOFF PASS at both
+levels with every own check passing; on the same build `signoff run
+--release` passes at both levels, the hand-off trial passes, and the kit's
+antenna deck read strictly (`make antenna-strict`) finds 4 gate polygons
+over a ratio of 200 and none beyond 220 in either level's GDS (1.0: 16 and
+4 at the top). To build it, check out the tag `v1.1` and run `make signoff
+THREADS=8 RECORD=1` with `build/` empty (76 minutes on this kind of
+machine).
 
 ## Release 1.0
 
@@ -84,58 +87,54 @@ record's own machine built a different top from placement on (record
 
 ## Targets and results
 
-Every figure comes from the 1.1 candidate (fd9230a and d36e015, runs
-`signoff-solve_part-8`, `signoff-atria_ics-6` and `flat-6`, record
-"Release 1.1"), unless the row names another run. The figures of 1.0 are
-in that record's table. Run names and their records are listed on
-the Runs page in runs/.
+Every figure comes from release 1.1 (f1e46b2, the design and flow of
+d2de2dd; runs `signoff-solve_part-9`, `signoff-atria_ics-7` and `flat-7`,
+record "Release 1.1"), unless the row names another run. The figures of
+1.0 and of the 1.1 candidate are in that record's tables. Run names and
+their records are listed on the Runs page in runs/.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns, WNS >= 0 | partition +0.685 ns, top +0.333 ns, flat +0.398 ns | `signoff-solve_part-8`, `signoff-atria_ics-6`, `flat-6` |
-| Hold at every corner, uncertainty 50 ps | WNS >= 0 | partition +0.062 ns, top +0.119 ns, flat +0.063 ns | same runs |
-| Scan shift mode, both clocks 25 MHz | WNS >= 0 | flat setup +4.112 ns, hold +0.063 ns | `flat-6` |
-| Clock insertion, pin to every flop and SRAM | <= 5.1 ns over both levels | 2.722 ns at slow: partition pins 0.866 ns (budget 1.2), 1.857 ns inside a partition (budget 2.0) | `flat-6` clock report |
-| Clock skew over both levels | <= 0.8 ns | 0.490 ns at slow | `flat-6` clock report |
-| Port budgets | in 3.5 ns, out 4.3 ns, ring 20 ns | held by the SDC; `sdc` and `constrained` pass at both levels | `signoff-solve_part-8`, `signoff-atria_ics-6` |
-| Partition utilization | 54% +- 1 | 54.1% on the routed partition, spares and diodes included | `signoff-solve_part-8` |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns, WNS >= 0 | partition +0.515 ns, top +0.300 ns, flat +0.366 ns | `signoff-solve_part-9`, `signoff-atria_ics-7`, `flat-7` |
+| Hold at every corner, uncertainty 50 ps | WNS >= 0 | partition +0.055 ns, top +0.063 ns, flat +0.058 ns | same runs |
+| Scan shift mode, both clocks 25 MHz | WNS >= 0 | flat setup +3.700 ns, hold +0.058 ns | `flat-7` |
+| Clock insertion, pin to every flop and SRAM | <= 5.1 ns over both levels | 2.728 ns at slow: partition pins 0.865 ns (budget 1.2), 1.783 ns inside a partition (budget 2.0) | `flat-7` clock report |
+| Clock skew over both levels | <= 0.8 ns | 0.539 ns at slow | `flat-7` clock report |
+| Port budgets | in 3.5 ns, out 4.3 ns, ring 20 ns | held by the SDC; `sdc` and `constrained` pass at both levels | `signoff-solve_part-9`, `signoff-atria_ics-7` |
+| Partition utilization | 54% +- 1 | 54.1% on the routed partition, spares and diodes included | `signoff-solve_part-9` |
 | Outline, fixed at RTL freeze | 1.6:1; locked goals 8,458,100 and 1,652,400 um2 | top 3,668.16 x 2,305.80 um (8,458,043 um2), partition 1,784.16 x 926.10 um (1,652,311 um2); `goals` and the own outline check pass | same runs |
 | Layers | signals Metal1 to Metal5 | both levels pass `routing` | same runs |
-| Static IR drop | <= 1.5% per level | top 0.504% fed at the strap ends (worst at 2,173, 1,160 um), partition 0.103% | same runs |
-| DRC, LVS, antenna | clean | `signoff` clean at both levels; the strict antenna reading fails at the top (57 gate polygons over 200, 48 over 220) | same runs, `make antenna-strict` |
-| Slew and capacitance | within Liberty's limits | smallest margins left at slow: slew 26.5% (partition) and 15.6% (top), capacitance 44.7% and 37.2% | `make electrical-margins` on the same build |
-| Latency, no contention | <= 14 + 64/lanes = 30 | 27 cycles (2 lanes 43, 8 lanes 20) | `signoff-atria_ics-6` bench, `make lanes` |
-| Throughput on hits | one solve per 64/lanes = 16 cycles | 16 (2 lanes 32, 8 lanes 8) | `signoff-atria_ics-6` bench, `make lanes` |
-| Size | about 15,000 cells a partition and at the top | 14,310 and 14,037 logic cells at synthesis; after the ECO 18,304 logic and buffer cells a partition and 23,554 at the top, with 144 spares apart at each level | synthesis, stage logs of the same build |
-| Power, workload at 115 MHz, typical | reported | top with its partitions 38.80 mW, one partition 5.85 mW | same runs |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 | bench passes; top 99.5% lines, 98.4% branches; mutants top 28/30 and 20/20, partition 27/30 and 18/20 | same runs |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS at both levels (29 and 30 checks passed); 1.1 is not released | record "Release 1.1" |
+| Static IR drop | <= 1.5% per level | top 0.485% (5.81 mV) fed at the strap ends (worst on `VSS` near 2,421, 1,130 um), partition 0.091% | same runs |
+| DRC, LVS, antenna | clean | `signoff` clean at both levels; the strict antenna reading finds 4 gate polygons over 200 and none over 220 in each level's GDS (all four in bank 0's SRAM inputs inside the partition) | same runs, `make antenna-strict` on the same build |
+| Slew and capacitance | within Liberty's limits | smallest margins left at slow: slew 31.8% (partition) and 15.9% (top), capacitance 53.4% and 35.0% | `make electrical-margins` on the same build |
+| Latency, no contention | <= 14 + 64/lanes = 30 | 27 cycles (2 lanes 43, 8 lanes 20) | `signoff-atria_ics-7` bench, `make lanes` |
+| Throughput on hits | one solve per 64/lanes = 16 cycles | 16 (2 lanes 32, 8 lanes 8) | `signoff-atria_ics-7` bench, `make lanes` |
+| Size | about 15,000 cells a partition and at the top | 14,310 and 14,037 logic cells at synthesis; after the ECO 18,317 logic and buffer cells a partition and 23,690 at the top, with 144 spares apart at each level | synthesis, stage logs of the same build |
+| Power, workload at 115 MHz, typical | reported | top with its partitions 38.43 mW, one partition 5.76 mW | same runs |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 | bench passes; top 99.5% lines, 98.4% branches, partition 100% and 100%; mutants top 28/30 and 20/20, partition 27/30 and 18/20 | same runs |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS at both levels (29 and 30 checks passed); hand-off trial within 2 ps of sign-off | `signoff run --release` on the same build, record "Release 1.1" |
 
 ## Closed and open
 
-Closed for 1.1 and in the candidate's layout: the sign-off passes from an
-empty build folder at both levels on this kind of machine, every stage's
-database repeats, the SRAM inputs' slew has margin, the top's IR drop is
-computed from the strap ends, and both levels carry their spare islands.
+Closed in release 1.1: the sign-off passes from an empty build folder at
+both levels on this kind of machine, and the same design gave the same
+figures on two machines of this kind; every stage's database repeats at a
+fixed thread count; the SRAM inputs' slew has margin; every partition
+input's antenna diode joins on the pin's layer, and no gate reads over 220
+under the strict antenna reading at either level; the top's IR drop is
+computed from the strap ends; both levels carry their spare islands.
 
 Open items:
 
-- Strict antenna reading of the 1.1 candidate. The partition's diode at
-  each input is placed in the first rows by the pin, but detailed placement
-  moved some up to 13 um away, and the router then joined them through
-  Metal3, so they do not protect the Metal2 that the top's wires bring to
-  the pin. With the top's own diode beside each partition input dropped,
-  the first gates behind those inputs (hold delay cells) read up to 774.8
-  under `make antenna-strict`, and 48 gate polygons exceed 220 in the top's
-  GDS. The partition's LEF states that diode's diffusion on the pin's
-  layer, which is not true of such pins, so check_antennas and `signoff`'s
-  antenna check pass. The next step is to place each input's diode in a
-  site reserved under its pin before the other cells, check that it joins on
-  the pin's layer, state the diffusion only where it does, and keep the
-  top's diode beside each partition input until then. Inside the partition
-  one gate behind bank 3's address and control pins still reads 226.3 (8
-  polygons over 200 in the partition's GDS, 2 beyond 220), with diodes
-  beside those pins.
+- Strict antenna reading: 4 gate polygons over 200 remain, two inputs of
+  bank 0's SRAM inside the partition at 206.5 and 206.0. A ratio up to 220
+  may stand; why those two read over 200 with their diodes in was not
+  traced. 7 of the partition's 217 SRAM input diodes join their pin above
+  Metal2, by the partition's own check.
+- Partition setup is +0.515 ns, 0.17 ns less than the candidate's: the
+  worst path's fanout tree from `product_step[1]` ends in an
+  `sg13g2_buf_1` driving 164 fF (record "Release 1.1", section "Sign-off
+  of release 1.1"). Not tried in a further run.
 - The ECO times the nets that it makes without wires, since its session
   holds only the extraction it started from. Its SRAM-pin buffers and 80%
   limits cover the cases seen; a second extraction inside the ECO would
@@ -144,6 +143,8 @@ Open items:
 - DRC ran without the density rules (`signoff` notes "density was not
   checked"), and the block carries no metal fill. The kit's SRAMs and the
   partitions are black boxes at the top's DRC, each checked in its own run.
+- No metal-only change has been tried on the spare cells; they are placed,
+  tied and checked, but no trial ECO has reconnected one.
 - Mutants: the partition's draw leaves 3 of 30 and 2 of 20, and the top's
   default draw 2 of 30. The verification plan gives for each why no port
   shows it. That is reasoning, tried on hand-edited copies of the RTL, not
@@ -185,7 +186,7 @@ tests (`.ci/run` installs it).
 | `make place-solve_part`, `make place-atria_ics` | each level through placement |
 | `make eco-solve_part`, `make eco-atria_ics` | each level's ECO on its routed layout: at the top a clock trim of the partition pins first, then buffers beside SRAM pins, setup sizing, and hold, slew and capacitance repair on the extracted parasitics, and at the top a fresh route of any net still over the antenna rule |
 | `make gds-solve_part`, `make gds-atria_ics` | each level to GDS |
-| `make signoff` | every level from the checkout to GDS, then `signoff` on both levels and the project's own checks (about 75 minutes at 8 threads from an empty build; `RECORD=1` records the figures in runs/signoff.csv) |
+| `make signoff` | every level from the checkout to GDS, then `signoff` on both levels and the project's own checks (about 76 minutes at 8 threads from an empty build; `RECORD=1` records the figures in runs/signoff.csv) |
 | `make signoff-scripts` | the project's own checks: flat timing, clock insertion and skew, scan shift, four-state reset, floorplan targets of both routed layouts, and the smallest slew and capacitance margins of each level at slow (`make electrical-margins`) |
 | `make antenna-strict` | the kit's antenna deck read strictly on both levels' GDS: every gate over a ratio of 200 with its instance, failing beyond 220 (about 15 minutes) |
 | `make handoff`, `make handoff-trial` | the hand-off views in build/handoff, and the top timed from them alone |
