@@ -211,7 +211,7 @@ top's remaining antenna nets are now routed again in a stage of their own
 RECORD=1`` was run again in the same build folder, which redid only that
 stage, the top's GDS, both sign-off runs and the project's own checks. The
 partition and every top stage before it are those of the empty-folder run
-(their checksums are in runs/release-1.1/checksums.txt)::
+(their checksums are in runs/release-1.1/candidate-checksums.txt)::
 
     SIGNOFF PASS solve_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS atria_ics: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
@@ -229,9 +229,10 @@ timing was run again on the same build. These are the runs
 
 ``signoff run --release`` passed at both levels on that build, each with
 its own output folder (29 checks at the partition and 30 at the top,
-runs/release-1.1/release-solve_part.txt and release-atria_ics.txt).
-runs/signoff.csv holds this run's figures. The strict antenna reading
-failed (runs/release-1.1/antenna-strict.txt), so 1.1 is not released:
+runs/release-1.1/candidate-release-solve_part.txt and
+candidate-release-atria_ics.txt). The strict antenna reading failed
+(runs/release-1.1/candidate-antenna-strict.txt), so the candidate was not
+released:
 
 =================================  ========================  =============================================
 Figure (slow unless named)         1.0 (-7, -5, ``flat-5``)  1.1 candidate (-8, -6, ``flat-6``)
@@ -291,7 +292,7 @@ The session now skips them (22994ff), and on the same build ``make
 handoff`` and ``make handoff-trial`` then passed: the pins-only DEF shows
 the top's 122 supply pin shapes at the strap ends, and the top timed from
 the hand-off folder alone agrees with sign-off within 3 ps (limit 0.174 ns,
-runs/release-1.1/handoff-trial.txt).
+runs/release-1.1/candidate-handoff-trial.txt).
 
 Antenna diodes joined on the pin's layer
 ========================================
