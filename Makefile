@@ -105,10 +105,11 @@ $$($(1)_OUT)/pdn.odb: $$($(1)_OUT)/scan.odb $$($(1)_OUT)/pdn.sha
 
 # Placement, scan stitching and repair
 $$($(1)_OUT)/place.sha: FORCE
-	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/place.tcl flow/spares.tcl flow/spare_check.tcl flow/scan_stitch.tcl constraints/$(1).sdc)
+	$$(call stamp,$(COMMON) flow/settings_$(1).tcl flow/place.tcl flow/place_mirror.tcl flow/spares.tcl flow/spare_check.tcl flow/scan_stitch.tcl constraints/$(1).sdc)
 $$($(1)_OUT)/place.odb: LEVEL := $(1)
 $$($(1)_OUT)/place.odb: $$($(1)_OUT)/pdn.odb $$($(1)_OUT)/place.sha
 	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/place.tcl,$$($(1)_OUT)/logs/place.log)
+	$$(call logged,env $$($(1)_ENV) $(OPENROAD) flow/place_mirror.tcl,$$($(1)_OUT)/logs/place_mirror.log)
 
 # Setup at slow and hold at fast in both modes
 $$($(1)_OUT)/place_timing.txt: LEVEL := $(1)

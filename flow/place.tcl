@@ -27,12 +27,4 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# New buffers onto the supply nets
-global_connect
-source $::env(FLOW_DIR)/spare_check.tcl
-check_spares place
-
-write_db $::env(OUT)/place.odb
+write_db $::env(OUT)/place_legal.odb
