@@ -276,12 +276,25 @@ After every core reset, software must:
 2. write all 136 base words and every stamp word (unused ones as zero),
 3. issue a flush, which clears ``stamps changed``,
 4. set the output shift,
-5. issue a fallback build and poll until ``fallback ready`` is set.
+5. clear status,
+6. issue a fallback build and poll until ``fallback ready`` is set,
+7. read ``pivot fault`` before the model engine sends its first step.
 
-``me_ready`` stays low until step 5 has finished. Before each command,
+``me_ready`` stays low until step 6 has finished. Before each command,
 software polls ``mailbox busy``. To change the stamps while steps continue,
 software writes the words and then flushes. Rebuilds are held off between
 the first write and the flush, and misses are solved from slot 0 meanwhile.
+
+Because status was cleared before the fallback build, ``pivot fault`` at
+step 7 belongs to the fallback inverse in slot 0, which every miss uses. If
+it is set, the base words are wrong, and software corrects them and repeats
+from step 3. A ``pivot fault`` that appears later, together with
+``stamps changed``, means that a miss rebuild met a non-positive pivot and
+was discarded. The block keeps solving, hits from the inverses already
+cached and everything else from slot 0, and starts no rebuild until software
+has corrected the stamps and flushed. Clear status then clears
+``pivot fault``. In release 1.1 such a rebuild was kept, and its wrong
+inverse was served on every hit on that state until a flush.
 
 Test
 ====

@@ -109,16 +109,21 @@ Bits       Field                 Meaning
 =========  ====================  ============================================
 15 to 0    hits                  steps that hit, wrapping count
 31 to 16   misses                steps that missed, wrapping count
-47 to 32   rebuilds              rebuilds validated, wrapping count
+47 to 32   rebuilds              rebuilds validated, wrapping count (a
+                                 discarded rebuild is not counted)
 48         engine busy           a rebuild or fallback build is running
 49         mailbox busy          the mailbox cannot take an update
 50         fallback ready        slot 0 holds a complete fallback inverse
 51         flush running         a flush is running
 52         stamps changed        rebuilds are held off until a flush
+                                 command (set by core reset, a stamp write
+                                 or a discarded rebuild)
 53         fallback pending      a fallback build waits for the engine
 54         command dropped       a command was cancelled by a reset (sticky)
 55         update dropped        an update met a busy mailbox (sticky)
-56         pivot fault           a pivot was zero or negative (sticky)
+56         pivot fault           a pivot was zero or negative in a miss
+                                 rebuild, which was discarded, or in a
+                                 fallback build (sticky)
 63 to 57   zero
 =========  ====================  ============================================
 
@@ -130,6 +135,9 @@ Commands take effect in the core domain a few ``clk`` cycles after the update
 (the handshake is in the specification under Ring). Set output shift applies
 to steps accepted after it executes. Clear status clears command dropped and
 pivot fault, and the update that carries it clears update dropped.
+
+In release 1.1 a miss rebuild that met a non-positive pivot was counted
+like any other, and bit 52 was set only by core reset and stamp writes.
 
 Where requests meet
 ===================
@@ -166,6 +174,19 @@ with the engine idle                           from slot 0 and starts nothing.
 Flush in the cycle of a validating tag write   The write lands and the flush then clears
                                                every tag. The rebuild does not count as
                                                validated.
+Non-positive pivot in a miss rebuild           The rebuild runs to its end and its words are
+                                               written, but its way stays invalid. It is not
+                                               counted, the set's LRU bit is not written,
+                                               and stamps changed and pivot fault are set.
+                                               No rebuild starts until the flush command.
+Lookup of S around the discarding write of S   A miss on slot 0 that starts no rebuild.
+Flush during a faulted miss rebuild            The rebuild is cancelled and never writes its
+                                               way again. The flush command clears stamps
+                                               changed, and pivot fault stays set.
+Flush in the cycle of a discarding tag write   The write lands, and the flush command then
+                                               clears stamps changed.
+Non-positive pivot in a fallback build         The build completes and sets fallback ready.
+                                               Only pivot fault shows it.
 ``ring_update`` with a busy mailbox            Ignored, held command unchanged, update
                                                dropped set.
 ``ring_update`` during traffic                 Traffic continues. Steps in flight keep the
@@ -176,3 +197,6 @@ Core reset during a ring transfer              The ring keeps shifting. A pendin
                                                acknowledged without effect.
 ``ring_capture`` and ``ring_update`` together  Capture only.
 =============================================  ================================================
+
+In release 1.1 a miss rebuild that met a non-positive pivot validated its
+way, and every later lookup of its state hit the wrong inverse until a flush.

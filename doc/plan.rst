@@ -232,9 +232,10 @@ safe because the nodal matrix is diagonally dominant. With
 ``mul(a, b) = (a * b + 2^15) >>> 16`` (a Q8.16 product rounded half up), for
 k = 0 to 15:
 
-1. P = G(k, k). If P <= 512 (that is, at most 2^-7), R = 2^23 - 1 and the
-   sticky pivot-fault flag is set when P <= 0. Otherwise
-   R = min(floor(2^32 / P), 2^23 - 1).
+1. P = G(k, k). If P <= 512 (that is, at most 2^-7), R = 2^23 - 1.
+   Otherwise R = min(floor(2^32 / P), 2^23 - 1). When P <= 0 the sticky
+   pivot-fault flag is set, the elimination goes on, and a miss rebuild is
+   then discarded (see Discarded rebuild).
 2. G(k, k) = R, and G(k, j) = sat_24(mul(G(k, j), R)) for every j other
    than k.
 3. For every row i other than k: F = G(i, k) as it was before this step,
@@ -306,6 +307,37 @@ miss to the first step that can hit, takes at least 3,000 and at most 8,000
 cycles when no flush, fallback build or stamp write intervenes. The rebuild
 count in the ring status counts validated miss rebuilds, not fallback builds.
 
+Discarded rebuild
+-----------------
+
+A miss rebuild during which the reciprocal unit meets a pivot at or below
+zero is discarded. Its inverse is wrong, and an inverse in the cache is
+served on every hit until a flush, so it must never become reachable. The
+engine notes the fault in a flag of its own and otherwise runs the rebuild
+as usual, so the inversion runs to its end and the 64 refill words land in
+the slot. At step 6 the engine writes the way invalid again instead of
+valid. The way has been invalid since step 2, so no step can hit the slot.
+The rebuild counter does not count the discard, and the set's LRU bit is not
+written. The next rebuild can start only after the flush command, which
+clears every tag and LRU bit, so the discarded way leaves no trace.
+
+The discard also sets the stamps-changed flag. A diagonally dominant matrix
+has no pivot at or below zero, so the words in the stamp SRAM are wrong, and
+no rebuild starts until software has corrected them and issued the flush
+command. Steps continue meanwhile. Hits on valid ways are served as before,
+and every other step is solved from slot 0.
+
+The sticky pivot-fault flag is set as for any non-positive pivot. The
+engine's own fault flag is cleared by the invalidating write at step 2 and
+by core reset, so a fault never carries over to the next rebuild. A flush
+that cancels a faulted rebuild works as for any other rebuild, and a ring
+reset changes none of this. A fallback build that meets a non-positive pivot
+completes as usual and sets fallback ready, so software must read pivot
+fault before the first step (see Stamps-changed flag).
+
+In release 1.1 a faulted rebuild validated its way like any other, so its
+inverse was served on every later hit on that state until a flush.
+
 Flush
 -----
 
@@ -341,11 +373,13 @@ and a step taken then is solved from the first build's inverse.
 Stamps-changed flag
 -------------------
 
-The core-domain stamps-changed flag is set by core reset and by every stamp
-write, and cleared by the flush command. Stamp writes wait while the engine
-reads the stamp SRAM, in a miss rebuild or a fallback build. While it is set no miss rebuild
-starts, so no inverse is built from a half-updated matrix. Misses are then
-solved from slot 0.
+The core-domain stamps-changed flag is set by core reset, by every stamp
+write and by a discarded rebuild, and cleared by the flush command. Stamp
+writes wait while the engine reads the stamp SRAM, in a miss rebuild or a
+fallback build. While the flag is set no miss rebuild starts, so no inverse
+is built from a half-updated matrix. Misses are then solved from slot 0. In
+release 1.1 no rebuild was discarded, so only core reset and stamp writes
+set the flag.
 
 After a core reset the stamp SRAM contents are undefined, because a reset
 that lands during an SRAM access can disturb a word. Software must therefore,
@@ -355,7 +389,15 @@ after every core reset:
 2. write every base word and every stamp word that it uses (unused stamp words
    as zero),
 3. issue a flush, which clears the stamps-changed flag,
-4. issue a fallback build and wait for fallback-ready.
+4. clear status, issue a fallback build and wait for fallback-ready,
+5. read pivot fault before the first step. If it is set, the fallback
+   inverse in slot 0 met a non-positive pivot, and software corrects the
+   base words and repeats from step 3.
+
+Clearing status first means that pivot fault, read at step 5, belongs to
+the fallback build alone. A pivot fault that appears later, with stamps
+changed set, comes from a discarded rebuild. Software then corrects the
+stamps, flushes and clears status, and rebuilds resume.
 
 To change stamps while steps continue, software writes the words and then
 flushes. Rebuilds are held off from the first write to the flush.
