@@ -12,7 +12,8 @@ Stamps-changed flag), and the outcomes where requests meet on one resource in
 the Atria-ICS interface (section Where requests meet).
 
 ``model/run_models.sh`` translates both models with rumur, compiles the
-verifiers with ``gcc -O2 -mcx16`` and runs them on four threads. It then runs
+verifiers with ``gcc -O2 -mcx16`` and runs them on ``THREADS`` threads (four
+unless make is given another count). It then runs
 three variants with one rule removed, which must still pass, and every broken
 variant, which must fail with a named check. It prints one line per run and
 exits with an error if a check fails, a run does not finish in 300 s, a
@@ -29,7 +30,10 @@ takes. A step is accepted, reads its tag word, compares, and becomes a solve
 that reads its slot over two bank words and then leaves through the output
 buffer. The engine invalidates its victim, waits out the guard, builds,
 sends its refill words through a one-word write buffer in each partition and
-validates. Flush, fallback build and stamp write commands arrive at any time.
+validates. A build may also end with a pivot fault, and the engine then sends
+its words all the same but discards the rebuild at the validating write.
+The way stays invalid, the LRU bit is left alone and stamps changed is set.
+Flush, fallback build and stamp write commands arrive at any time.
 
 ==============================  ==================  =====================
 Item                            Model               Design
@@ -59,6 +63,8 @@ refill write to a slot with a valid tag               a refill word lands after 
                                                       validated
 hit on a slot that is not completely written          a compare hits a slot whose refill has a
                                                       word not yet in its bank
+hit on an inverse built through a non-positive pivot  a compare hits a slot that holds the
+                                                      inverse of a faulted rebuild
 hit read a slot without its inverse                   a bank read of a hit finds another
                                                       state's inverse or an incomplete one
 miss read an incomplete fallback inverse              a bank read of a miss finds slot 0
@@ -69,7 +75,12 @@ solve without a free output entry                     a solve has no output buff
 result out of order                                   results leave in another order than
                                                       accepted
 latest rebuild state cached while the engine is idle  the latest-state rule could block the
-                                                      rebuild of a state that is not cached
+                                                      rebuild of a state that is not cached,
+                                                      outside the time from a discard to the
+                                                      flush command
+no rebuild between a discard and the flush command    after a discard, stamps changed is clear
+                                                      or a rebuild runs before the next flush
+                                                      command
 no rebuild during a flush                             a rebuild runs while a flush runs
 flush completes, fallback build completes (liveness)  from some reachable state the flush or
                                                       the fallback build can never finish
@@ -77,7 +88,13 @@ flush completes, fallback build completes (liveness)  from some reachable state 
 
 The latest-state invariant matters because the latest-state rule stops a
 second rebuild. If the engine could be idle with its latest state not cached,
-a converter that stays in that state would never get its inverse.
+a converter that stays in that state would never get its inverse. A discard
+leaves exactly that, since the engine keeps the discarded state as its latest
+one. It does no harm because the discard also sets stamps changed, which
+holds off every rebuild, and only the flush command clears the flag, which
+also forgets the latest state. The invariant therefore leaves out the time
+from a discard to the flush command, and the discard invariant checks that no
+rebuild runs in it.
 
 Pipeline model
 ==============
@@ -150,8 +167,8 @@ miss on the latest rebuild state 4,320 times, a hit and a validation on one
 LRU bit 960 times and a hit on a way flushed after its tag read 2,160 times.
 The message run reaches a hit on a way invalidated after its tag read, a
 validation between a tag read and its compare, a flush that cancels a rebuild
-with words in flight, a guard waiting for a solve and a fallback build
-waiting for a solve.
+with words in flight, a guard waiting for a solve, a fallback build waiting
+for a solve and a miss on the state of a discarded rebuild.
 
 Decisions
 =========
@@ -193,6 +210,9 @@ these decisions, and each should go into the specification.
    command while one is pending.
 #. A stamp write waits while the engine builds a matrix, for a miss rebuild
    and for a fallback build alike.
+#. A discard leaves the engine's latest rebuild state at the discarded state,
+   as a validation does. Stamps changed holds off every rebuild until the
+   flush command, which forgets that state, so this blocks nothing.
 
 What the models leave out
 =========================
@@ -227,39 +247,54 @@ The pipeline model stops at the compare. The bank reads that follow, the
 fallback build, which writes no tags, and the stamps-changed flag are covered
 by the message model. Its flush writes two sets instead of 64.
 
+The pipeline model has no pivot faults. A discarding write carries a low
+valid bit, so to the compare and its bypass it is an invalidating write of a
+way that is already invalid, and it writes no LRU bit. Neither model checks
+the LRU bit after a discard. No rebuild can use it before the flush command,
+which clears every LRU bit. The inverse of a faulted rebuild is kept as a
+kind of slot content of its own, without its state, which no check needs.
+Pivot faults in a fallback build are left out, because the build completes
+either way.
+
 Results
 =======
 
-Run with rumur 2025.02.02 on four threads for the six passing runs and one
+Run with rumur 2025.02.02 on two threads for the six passing runs and one
 thread for the broken variants, so that each trace is a shortest one.
 Times are the wall time of the verifier as ``run_models.sh`` reported it.
 
 ==============================  ===========================  ===========  ========
 Run                             Result                       States       Time
 ==============================  ===========================  ===========  ========
-cache_messages                  pass                         1,237,680    22 s
-cache_messages_depth3           pass (safety only)           9,898,428    40 s
-lookup_pipeline                 pass                         2,079,294    38 s
-messages_no_bypass              pass                         1,241,928    23 s
-messages_no_latest              pass                         1,237,680    23 s
-pipeline_no_bypass              pass                         2,080,548    37 s
-messages_no_guard               refill write to a slot that  71,679       1 s
+cache_messages                  pass                         1,997,442    53 s
+cache_messages_depth3           pass (safety only)           15,393,292   177 s
+lookup_pipeline                 pass                         2,079,294    77 s
+messages_no_bypass              pass                         2,002,098    65 s
+messages_no_latest              pass                         1,997,442    63 s
+pipeline_no_bypass              pass                         2,080,548    70 s
+messages_no_guard               refill write to a slot that  108,242      2 s
                                 a solve reads
-messages_early_validate         hit on a slot that is not    7,812        0 s
+messages_early_validate         hit on a slot that is not    10,000       0 s
                                 completely written
 messages_early_ready            refill write to a slot that  288          0 s
                                 a solve reads
 messages_no_drain               refill write to a slot that  657          0 s
                                 a solve reads
-messages_no_bypass_no_latest    no state in both ways        64,773       0 s
-pipeline_no_bypass_no_latest    no state in both ways        131,078      4 s
-pipeline_no_latest              no state in both ways        132,010      3 s
-pipeline_bypass_any_set         no state in both ways        1,662,994    45 s
-pipeline_hit_lru_wins           LRU names the way just       124,328      3 s
+messages_no_discard             hit on an inverse built      14,163       0 s
+                                through a non-positive
+                                pivot
+messages_no_bypass_no_latest    no state in both ways        88,832       2 s
+pipeline_no_bypass_no_latest    no state in both ways        131,078      5 s
+pipeline_no_latest              no state in both ways        132,010      4 s
+pipeline_bypass_any_set         no state in both ways        1,662,994    72 s
+pipeline_hit_lru_wins           LRU names the way just       124,328      6 s
                                 validated
 ==============================  ===========================  ===========  ========
 
-The whole script takes four to five minutes. No run found a deadlock (rumur's
+The whole script takes 12 minutes on two threads. The pivot faults raise the
+message model from 1,237,680 states to 1,997,442, and the run at three
+output entries from 9,898,428 to 15,393,292, which stays within the 300 s
+limit on two threads. No run found a deadlock (rumur's
 default stuttering check). The specified protocol passed every check in both
 models once the decisions above were made. The only failure we met in it was
 the LRU collision of decision 2, which the specification leaves open, and the
@@ -419,6 +454,30 @@ race is closed by timing. The bench accepts a missing step in the first cycle
 in which ``me_ready`` is high after a fallback build, checks its voltages
 against the fallback reference, and asserts that fallback ready rises only
 after the last bank write of slot 0 in every partition.
+
+Faulted rebuild validated
+-------------------------
+
+From ``messages_no_discard``, in message steps.
+
+#. A misses and the engine starts rebuilding A into slot 2.
+#. A second step of A reads its tag word after the invalidating write.
+#. The build meets a non-positive pivot. The engine sends its four words,
+   which all land in slot 2, and then validates way 0.
+#. The second step's compare hits slot 2 through the bypass and is served the
+   faulted inverse. Every later step of A would hit it as well.
+
+With the discard the validating write leaves way 0 invalid, so the second
+step misses and so does every later one. The bench uses a state whose build
+meets a negative pivot (switch 23 of its configuration). It accepts that
+state after start-up, waits for engine busy to fall, and checks that the
+rebuild count has not moved, that stamps changed and pivot fault are set,
+and that every later step of that state misses with the fallback voltages.
+It places one step of that state so that the discarding write lands at each
+edge from 0 to 5 of it, and every one must miss and start nothing. A state
+cached before the fault must still hit. After the flush command, stamps
+changed is clear and the next miss on another state starts a rebuild that
+validates.
 
 Fallback build without the drain
 --------------------------------
