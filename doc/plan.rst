@@ -323,7 +323,7 @@ clears every tag and LRU bit, so the discarded way leaves no trace.
 
 The discard also sets the stamps-changed flag. A diagonally dominant matrix
 has no pivot at or below zero, so the words in the stamp SRAM are wrong, and
-no rebuild starts until software has corrected them and issued the flush
+no rebuild starts until software has corrected them and sent the flush
 command. Steps continue meanwhile. Hits on valid ways are served as before,
 and every other step is solved from slot 0.
 
