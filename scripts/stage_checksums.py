@@ -4,6 +4,9 @@
 import argparse
 import hashlib
 import os
+import platform
+import re
+import subprocess
 import sys
 
 # Stage outputs in flow order
@@ -18,6 +21,10 @@ STAGES = {
                   "eco/clock/final.odb", "eco/final.odb", "eco/antenna/final.odb", "eco/antenna/final.v", "final.gds"],
 }
 
+HEADER = "# sha256 of each stage's database, written by scripts/stage_checksums.py"
+FINGERPRINT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_fingerprint.py")
+FLAGS = ("avx2", "fma", "avx512f")
+
 
 def digest(path):
     sha = hashlib.sha256()
@@ -25,6 +32,54 @@ def digest(path):
         for block in iter(lambda: file.read(1 << 20), b""):
             sha.update(block)
     return sha.hexdigest()
+
+
+def fingerprints(paths):
+    """The fingerprint fields of each database, from one OpenROAD session."""
+    if not paths:
+        return {}
+    command = ["openroad", "-python", "-exit", "-threads", "1", FINGERPRINT_SCRIPT] + list(paths)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        raise RuntimeError(f"cannot run openroad: {error}")
+    found = {}
+    for line in result.stdout.splitlines():
+        if line.startswith("fingerprint "):
+            fields, path = line.rsplit(" ", 1)
+            found[path] = fields
+    missing = [path for path in paths if path not in found]
+    if result.returncode != 0 or missing:
+        # Keep the tool's message and drop its stack trace
+        tail = [line for line in (result.stderr or result.stdout).splitlines()
+                if line.strip() and not re.match(r"\s*\d+# |Stack trace", line)][-3:]
+        raise RuntimeError(f"layout_fingerprint exited with {result.returncode}, no fingerprint of "
+                           + (", ".join(missing) or "-") + "\n" + "\n".join(tail))
+    return found
+
+
+def machine_lines():
+    cpu = {}
+    flags = set()
+    with open("/proc/cpuinfo") as file:
+        for line in file:
+            key, _, value = line.partition(":")
+            key, value = key.strip(), value.strip()
+            if key == "flags":
+                flags = set(value.split())
+            elif key in ("model name", "cpu family", "model", "stepping") and key not in cpu:
+                cpu[key] = value
+    have = [flag for flag in FLAGS if flag in flags]
+    lack = [flag for flag in FLAGS if flag not in flags]
+    library = " ".join(platform.libc_ver()) or "unknown"
+    try:
+        version = subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip()
+    except OSError:
+        version = "not found"
+    return [f"# machine: {cpu.get('model name', 'unknown')}, family {cpu.get('cpu family', '?')} "
+            f"model {cpu.get('model', '?')} stepping {cpu.get('stepping', '?')}, {os.cpu_count()} processors",
+            "# machine: flags " + (" ".join(have) or "none") + (", no " + " ".join(lack) if lack else ""),
+            f"# machine: C library {library}, OpenROAD {version or 'unknown'}, THREADS={os.environ.get('THREADS', 'unset')}"]
 
 
 def main():
@@ -35,6 +90,7 @@ def main():
 
     lines = []
     missing = []
+    databases = []
     for level, files in STAGES.items():
         for name in files:
             path = os.path.join(args.build, level, name)
@@ -42,13 +98,27 @@ def main():
                 missing.append(f"{level}/{name}")
                 continue
             lines.append(f"{level:<11} {name:<32} {digest(path)}")
+            if name.endswith(".odb"):
+                databases.append((level, name, path))
     if missing:
         sys.exit("stage_checksums: missing " + ", ".join(missing))
 
+    # A failed fingerprint still leaves the sha256 list written, and the
+    # script then exits non-zero
+    failure = None
+    try:
+        found = fingerprints([path for _, _, path in databases])
+        lines += [f"{level:<11} {name:<32} {found[path]}" for level, name, path in databases]
+    except RuntimeError as error:
+        failure = str(error)
+
     with open(args.out, "w") as file:
-        file.write("# sha256 of each stage's database, written by scripts/stage_checksums.py\n")
+        file.write(HEADER + "\n")
+        file.write("\n".join(machine_lines()) + "\n")
         file.write("\n".join(lines) + "\n")
-    print(f"stage_checksums: {len(lines)} files in {args.out}")
+    if failure:
+        sys.exit(f"stage_checksums: fingerprints failed, {args.out} holds sha256 only: {failure}")
+    print(f"stage_checksums: {len(lines) - len(databases)} files and {len(databases)} fingerprints in {args.out}")
 
 
 if __name__ == "__main__":
