@@ -44,7 +44,7 @@ CHECK_SPEF_ENV = TOP_SPEF_SLOW=$(call check_top_spef,slow) PART_SPEF_SLOW=$(call
 
 .PHONY: signoff-scripts signoff-scripts-bad check-dry-run-views electrical-margins \
 	flat-timing flat-timing-bad clock-report clock-report-bad scan-sim scan-sim-bad xcheck xcheck-bad floorplan-final \
-	diode-joins diode-joins-cases
+	diode-joins diode-joins-cases base-check base-check-bad
 
 # Every check runs even when one before it fails
 signoff-scripts:
@@ -56,7 +56,7 @@ signoff-scripts:
 
 signoff-scripts-bad:
 	@status=0; \
-	for check in flat-timing-bad clock-report-bad scan-sim-bad xcheck-bad diode-joins-cases; do \
+	for check in flat-timing-bad clock-report-bad scan-sim-bad xcheck-bad diode-joins-cases base-check-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -237,3 +237,34 @@ diode-joins-cases:
 		|| { cat $(CHECKS_OUT)/diode_joins_bad.txt; echo "diode joins missed the diode joined through Metal3"; exit 1; }
 	@tail -1 $(CHECKS_OUT)/diode_joins_bad.txt
 	@echo "diode joins failed the bad case on the diode joined through Metal3"
+
+# A build's stage databases against the release's list, in the list's order
+# up to BASE_UPTO. The metal-only ECO starts from the top's layout after its
+# antenna stage, with the partition's views and GDS, so the default holds
+# every entry through the top's GDS. It reads the build and never starts the
+# flow.
+BASE_BUILD ?= $(OUT_ROOT)
+BASE_LIST ?= runs/release-1.1/checksums.txt
+BASE_UPTO ?= atria_ics:final.gds
+base-check:
+	@$(PYTHON) scripts/base_check.py --build $(BASE_BUILD) --list $(BASE_LIST) --upto $(BASE_UPTO) \
+		--out $(CHECKS_OUT)/base_check.txt
+
+# The bad case is the release's first partition stages against a build whose
+# place.odb has two words mirrored, and an empty build folder
+BASE_BAD = $(CHECKS_OUT)/base_check_bad
+base-check-bad:
+	@mkdir -p $(BASE_BAD)/empty
+	@if $(PYTHON) scripts/base_check.py --build tests/cases/base_check_bad/build.txt \
+		--list tests/cases/base_check_bad/release.txt --upto solve_part:cts_tree.odb --out $(BASE_BAD)/list.txt > /dev/null; then \
+		cat $(BASE_BAD)/list.txt; echo "base check passed a bad list"; exit 1; \
+	fi
+	@grep -q "FAIL: first difference at solve_part place.odb, fingerprint parts that differ: instances (" $(BASE_BAD)/list.txt \
+		|| { cat $(BASE_BAD)/list.txt; echo "base check missed the mirrored words at solve_part place.odb"; exit 1; }
+	@if $(PYTHON) scripts/base_check.py --build $(BASE_BAD)/empty \
+		--list tests/cases/base_check_bad/release.txt --upto solve_part:cts_tree.odb --out $(BASE_BAD)/empty.txt > /dev/null; then \
+		cat $(BASE_BAD)/empty.txt; echo "base check passed an empty build"; exit 1; \
+	fi
+	@grep -q "FAIL: first difference at solve_part synth.v, missing in $(BASE_BAD)/empty/solve_part/synth.v" $(BASE_BAD)/empty.txt \
+		|| { cat $(BASE_BAD)/empty.txt; echo "base check missed the missing synth.v"; exit 1; }
+	@echo "base check failed the bad list at solve_part place.odb and the empty build at its synth.v, see $(BASE_BAD)"
