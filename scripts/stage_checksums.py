@@ -35,7 +35,7 @@ def digest(path):
 
 
 def fingerprints(paths):
-    """The fingerprint fields of each database, from one OpenROAD session."""
+    """The fingerprint fields of each database, from one OpenROAD process."""
     if not paths:
         return {}
     command = ["openroad", "-python", "-exit", "-threads", "1", FINGERPRINT_SCRIPT] + list(paths)

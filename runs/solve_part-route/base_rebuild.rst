@@ -73,7 +73,7 @@ which the loader's diagnostics show as taken). Writing the database after
 each step did not settle it either (41c7b0dc in 1 of 6 runs at 8 threads).
 
 The flow is being changed so that ``optimize_mirroring`` and the rest of
-the stage run in a second session that reads the legal placement back from
+the stage run in a second OpenROAD run that reads the legal placement back from
 place_legal.odb, so that nets lie in memory in the order of the file. A
 scratch copy of that split gave the release's place.odb in 4 of 4 runs, two
 at 8 threads and two at 1 thread, with place_legal.odb at caeb1a30 each
