@@ -116,10 +116,13 @@ def main():
     parser.add_argument("--list", default="runs/release-1.1/checksums.txt", help="the released list")
     parser.add_argument("--upto", default="atria_ics:final.gds", help="the last entry held, as LEVEL:FILE")
     parser.add_argument("--out", help="a file for the report, written also on failure")
+    parser.add_argument("--pending", help="the pending list, whose row 'base_check' may name the first "
+                        "stage that differs as LEVEL FILE; that difference is then reported open, not failed")
     args = parser.parse_args()
 
     report = [f"base check: {args.build} against {args.list} up to {args.upto}"]
     failure = None
+    reference = None
     try:
         level, _, name = args.upto.partition(":")
         if not name:
@@ -140,10 +143,37 @@ def main():
     except (Unreadable, RuntimeError) as error:
         failure = str(error)
 
-    if failure:
+    # A known difference, listed with its first stage, lets the ECO go on
+    listed = None
+    if args.pending:
+        try:
+            for line in open(args.pending):
+                fields = line.split()
+                if fields and fields[0] == "base_check":
+                    listed = " ".join(fields[1:])
+        except OSError as error:
+            failure = f"cannot read the pending list {args.pending}: {error.strerror}"
+    # The row names the first stage from which differences are known, as
+    # "first difference at LEVEL FILE"; a build that parts there or later is open
+    first = re.match(r"first difference at (\S+) (\S+),", failure or "")
+    known = re.match(r"first difference at (\S+) ([^\s,:;]+)", listed or "")
+    accepted = False
+    if failure and first and known and reference is not None:
+        order = reference.order
+        if (known.group(1), known.group(2)) in order and (first.group(1), first.group(2)) in order:
+            accepted = order.index((first.group(1), first.group(2))) >= order.index((known.group(1), known.group(2)))
+        elif (known.group(1), known.group(2)) not in order:
+            failure = f"the row base_check in {args.pending} names {known.group(1)} {known.group(2)}, which the list lacks"
+    if accepted:
+        report.append(f"base check OPEN: {failure}; listed in {args.pending}")
+        failure = None
+    elif failure:
         report.append(f"base check FAIL: {failure}")
     else:
         report.append(f"base check PASS: {held} entries up to {level} {name} equal the list by sha256")
+        if listed:
+            report.append(f"base check note: the row base_check in {args.pending} names a difference that "
+                          "this build does not have, and should be removed")
     print("\n".join(report))
     if args.out:
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)

@@ -11,12 +11,12 @@ import sys
 
 # Stage outputs in flow order
 STAGES = {
-    "solve_part": ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "global_place.odb", "place.odb",
+    "solve_part": ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "global_place.odb", "place_legal.odb", "place.odb",
                    "cts_tree.odb", "cts.odb", "grt_first.odb", "grt.odb", "route_first.odb", "final.odb",
                    "eco/final.odb", "eco/final.v", "final.gds",
                    "eco/final/solve_part.lef", "eco/final/solve_part_slow.lib",
                    "eco/final/solve_part_typ.lib", "eco/final/solve_part_fast.lib"],
-    "atria_ics": ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "global_place.odb", "place.odb",
+    "atria_ics": ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "global_place.odb", "place_legal.odb", "place.odb",
                   "cts_tree.odb", "cts.odb", "grt_first.odb", "grt.odb", "route_first.odb", "final.odb",
                   "eco/clock/final.odb", "eco/final.odb", "eco/antenna/final.odb", "eco/antenna/final.v", "final.gds"],
 }
