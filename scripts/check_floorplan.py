@@ -9,6 +9,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from used_spares import mismatches, read_list  # noqa: E402
+
 # Targets of the specification (Atria-ICS specification and plan, Floorplan)
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 1.0
@@ -487,7 +490,40 @@ def unit_of(name):
     return name.split("/", 1)[0] if "/" in name else "-"
 
 
-def check_spares(level, report, from_db):
+def used_connections(inst):
+    """Faults of a spare that an ECO has taken: every input driven, not by a spare tie, and an output loaded."""
+    misses = []
+    loaded = False
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+        if iterm.isInputSignal():
+            source = driver(net) if net is not None else None
+            if source is None and (net is None or not net.getBTerms()):
+                misses.append(f"{pin} is used but open")
+            elif source is not None and source.getInst().getName().startswith("spare_") \
+                    and source.getInst().getMaster().getName().startswith("sg13g2_tie"):
+                misses.append(f"{pin} is used but still tied by {source.getInst().getName()}")
+        elif iterm.isOutputSignal() and net is not None:
+            loads = [load for load in net.getITerms() if load.isInputSignal()
+                     and load.getInst().getMaster().getName() != "sg13g2_antennanp"]
+            loaded = loaded or bool(loads) or bool(net.getBTerms())
+    if not loaded:
+        misses.append(f"{inst.getName()} is used but drives no load")
+    return misses
+
+
+def cell_counts(insts):
+    counts = {}
+    for inst in insts:
+        cell = inst.getMaster().getName().replace("sg13g2_", "")
+        counts[cell] = counts.get(cell, 0) + 1
+    return ", ".join(f"{counts[cell]} {cell}" for cell in sorted(counts)) or "none"
+
+
+def check_spares(level, report, from_db, used_list):
     table = need(level.settings, "spare_islands")
     pairs = list(zip(table[0::2], table[1::2]))
     islands = list(dict.fromkeys(island for island, _ in pairs))
@@ -496,6 +532,11 @@ def check_spares(level, report, from_db):
     planned = {cell: int(count) * groups for cell, count in zip(mix[0::2], mix[1::2])}
     limit = int(need(level.settings, "spare_tie_loads"))
     misses = []
+
+    # Spares that an ECO has taken, as its list names them
+    used = {spare.instance for spare in used_list or []}
+    if used_list is not None:
+        misses += mismatches(used_list, {inst.getName(): inst.getMaster().getName() for inst in level.spares})
 
     # Centroid of each island's logic
     sums = {island: [0, 0, 0] for island in islands}
@@ -542,6 +583,9 @@ def check_spares(level, report, from_db):
             flop = inst.getMaster().getName().startswith("sg13g2_df")
             if from_db and not flop and not inst.isDoNotTouch():
                 misses.append(f"{name} is not dont_touch")
+            if name in used:
+                misses += used_connections(inst)
+                continue
             for iterm in inst.getITerms():
                 if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
                     continue
@@ -582,11 +626,20 @@ def check_spares(level, report, from_db):
         names = ", ".join(f"{held[cell]} {cell.replace('sg13g2_', '')}" for cell in sorted(held))
         report.figure(f"island {island}: {len(spares)} spares ({names}), {len(ties)} ties "
                       f"of up to {max(loads, default=0)} loads, {where}")
+        if used_list is not None:
+            taken = [inst for inst in spares if inst.getName() in used]
+            free = [inst for inst in spares if inst.getName() not in used]
+            report.figure(f"spares of island {island}: {len(taken)} used ({cell_counts(taken)}), "
+                          f"{len(free)} free ({cell_counts(free)})")
     if not from_db:
         report.figure("dont_touch is not judged on a DEF, which does not carry it")
     per_island = sum(planned.values())
+    if used_list is None:
+        kept = "inputs tied and outputs open"
+    else:
+        kept = f"{len(used)} used as listed with their inputs driven and outputs loaded, the rest tied and open"
     report.result("spares", misses, f"{len(islands)} islands of {per_island} spares each, "
-                  f"{len(level.spares)} spare cells with their ties, inputs tied and outputs open")
+                  f"{len(level.spares)} spare cells with their ties, {kept}")
 
 
 # Layers
@@ -639,14 +692,17 @@ def main():
     parser.add_argument("--partition-settings", default="flow/settings_solve_part.tcl")
     parser.add_argument("--placed", action="store_true",
                         help="a database before the tree, whose utilization is reported and not judged")
+    parser.add_argument("--used-spares", help="list of the spares that an ECO has taken, 'instance cell use' a line")
     arguments = parser.parse_args()
     if bool(arguments.db) == bool(arguments.def_file):
         raise ValueError("give exactly one of --db and --def")
     settings = read_settings(arguments.settings)
+    used_list = read_list(arguments.used_spares) if arguments.used_spares else None
     tech, design = load(arguments)
     level = Level(design.getBlock(), settings)
     report = Report()
-    print(f"check_floorplan {arguments.level}: {arguments.db or arguments.def_file}")
+    print(f"check_floorplan {arguments.level}: {arguments.db or arguments.def_file}"
+          + (f", spares used as {arguments.used_spares} lists" if arguments.used_spares else ""))
     check_outline(level, report)
     check_utilization(level, report, arguments.level, arguments.placed)
     check_halos(level, report)
@@ -658,7 +714,7 @@ def main():
         check_top_pins(level, report)
         check_top_macros(level, report)
         check_scan(level, report, arguments.level, read_settings(arguments.partition_settings))
-    check_spares(level, report, bool(arguments.db))
+    check_spares(level, report, bool(arguments.db), used_list)
     check_layers(level, report, arguments.level)
     if report.misses:
         print(f"check_floorplan: {report.misses} misses")
