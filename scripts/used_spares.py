@@ -70,7 +70,8 @@ def mismatches(spares, cells):
 
 
 def netlist_instances(path, module):
-    """Cell and pin connections of each instance in one module of a structural netlist."""
+    """Cell and pin connections of each instance in one module of a structural netlist.
+    Net names keep their escape, so that they can be written back."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -126,7 +127,7 @@ def instance_of(statement):
             while index < len(statement) and depth:
                 depth += {"(": 1, ")": -1}.get(statement[index], 0)
                 if depth:
-                    net.append(statement[index].lstrip("\\"))
+                    net.append(statement[index])
                 index += 1
             pins[pin] = "".join(net)
         else:

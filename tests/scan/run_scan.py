@@ -10,6 +10,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+from used_spares import UsedSpareError, mismatches, netlist_instances, read_list  # noqa: E402
+
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CHAIN_LINE = re.compile(r"scan chain (\d+): (\d+) own flops, ends on (.+)$")
 RESULT_LINE = re.compile(r"chain (\d+) length (\d+) compared (\d+) mismatches (\d+) unknown (\d+)$")
@@ -60,6 +63,62 @@ def reset_nets(netlist, prefixes):
     return [f"{prefix}.{name}" for prefix in prefixes for name in sorted(names)]
 
 
+def reference(net):
+    """A net name as a hierarchical reference takes it: an escaped name ends at a space."""
+    return f"{net} " if net.startswith("\\") else net
+
+
+def used_flops(netlist, listing):
+    """Used spare flops of the top: their reset nets, and faults if one sits in a chain or has no reset net."""
+    try:
+        spares = read_list(listing)
+        instances = netlist_instances(netlist, "atria_ics")
+    except UsedSpareError as error:
+        fail(str(error))
+    misses = mismatches(spares, {name: instance.cell for name, instance in instances.items()})
+    if misses:
+        fail(f"{netlist}: " + "; ".join(misses))
+
+    # Loads of each net, by instance and pin
+    loads = {}
+    for name, instance in instances.items():
+        for pin, net in instance.pins.items():
+            loads.setdefault(net, []).append((name, pin))
+
+    nets, lines, failures = [], [], []
+    for spare in spares:
+        if not spare.cell.startswith("sg13g2_df"):
+            continue
+        pins = instances[spare.instance].pins
+        chained = [pin for pin in ("SCD", "SCE") if pins.get(pin)]
+        queue = [pins.get(pin) for pin in ("Q", "Q_N") if pins.get(pin)]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.startswith("scan_out["):
+                chained.append(net)
+            for name, pin in loads.get(net, []):
+                cell = instances[name].cell
+                if re.match(r"sg13g2_(buf|dlygate4sd\d)_\d+$", cell) and pin == "A":
+                    queue.append(instances[name].pins.get("X", ""))
+                elif pin == "SCD" or pin.startswith("scan_in"):
+                    chained.append(f"{name}/{pin}")
+        if chained:
+            failures.append(f"used spare flop {spare.instance} sits in a scan chain at {', '.join(chained)}")
+            continue
+        reset = pins.get("RESET_B", "")
+        if not reset or "'" in reset:
+            failures.append(f"used spare flop {spare.instance} has its reset on '{reset}', not on a net")
+            continue
+        nets.append(f"dut.{reference(reset)}")
+        lines.append(f"used spare flop {spare.instance} ({spare.cell}, {spare.use}): outside the scan chains, "
+                     f"reset net {reset} watched")
+    return nets, lines, failures
+
+
 def patched(netlist, script, out):
     """A copy of the netlist with a sed script applied, which must change it."""
     copy = out / netlist.name
@@ -93,6 +152,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/scan")
     parser.add_argument("--patches", type=Path, help="folder of sed scripts for copies of the netlists, "
                         "atria_ics.sed for the top and solve_part.sed for the partition")
+    parser.add_argument("--used-spares", type=Path, help="list of the top's spares that an ECO has taken, "
+                        "'instance cell use' a line")
     parser.add_argument("--label", default="")
     parser.add_argument("--margin", type=int, default=128, help="bits compared past the longest chain")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -132,9 +193,14 @@ def main():
          f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
         args.out / "yosys.log", 600)
 
-    # Reset pins of both levels
+    # Reset pins of both levels. A used spare flop's reset net is watched
+    # even where it still has a spare's name.
     nets = reset_nets(args.top_netlist, ["dut"])
     nets += reset_nets(args.part_netlist, [f"dut.{instance}" for instance in PARTITIONS])
+    used_nets, used_lines, used_failures = [], [], []
+    if args.used_spares:
+        used_nets, used_lines, used_failures = used_flops(args.top_netlist, args.used_spares)
+        nets += [net for net in used_nets if net not in nets]
     with open(args.out / "reset_nets.svh", "w") as include:
         include.write(f"  wire [{len(nets) - 1}:0] reset_nets = {{\n")
         include.write(",\n".join(f"    {net}" for net in nets))
@@ -153,7 +219,7 @@ def main():
     lines = run(["vvp", "-n", str(simulation), f"+cycles={cycles}"], args.out / "scan.log", args.timeout)
 
     # Results
-    failures = []
+    failures = list(used_failures)
     results = {}
     resets = None
     done = False
@@ -189,6 +255,8 @@ def main():
             failures.append(f"chain {chain}: scan_out[{chain}] unknown in {unknown} of {compared} cycles")
     if resets:
         failures.append(f"a reset pin was asserted or unknown {resets} times during the shift")
+    for line in used_lines:
+        print(line)
     for failure in failures:
         print(f"  {failure}")
 
@@ -197,7 +265,9 @@ def main():
     verdict = "FAIL" if failures else "PASS"
     print(f"scan sim {verdict}{label}: chain lengths {lengths} against the flow's "
           f"{' '.join(str(expected[chain]) for chain in sorted(expected))}, {cycles} shifts, "
-          f"{len(nets)} reset nets watched, {len(failures)} failures")
+          f"{len(nets)} reset nets watched"
+          + (f", {len(used_lines)} used spare flops outside the chains" if args.used_spares else "")
+          + f", {len(failures)} failures")
     return 1 if failures else 0
 
 
