@@ -25,6 +25,19 @@ set inside_budget [env_or INSIDE_BUDGET 2.0]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set sram_count 19
 
+# Spares of the top that an ECO has taken, checked against the top netlist
+set used_spares {}
+set used_list [env_or USED_SPARES ""]
+if {$used_list ne ""} {
+    set reader [file join [file dirname [info script]] used_spares.py]
+    set listed [exec [env_or PYTHON python3] $reader --netlist $top_netlist [require $used_list "used-spare list"]]
+    foreach {instance cell} $listed {
+        if {[string match sg13g2_df* $cell]} {
+            lappend used_spares $instance
+        }
+    }
+}
+
 # Views of every corner in one session, one scene a corner
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -121,10 +134,17 @@ if {[llength $srams] != $sram_count} {
     lappend failures "[llength $srams] SRAMs found, $sram_count expected"
 }
 set sinks {}
-# Spare flops, at either level, have their clock tied low and are left out
+# Spare flops, at either level, have their clock tied low and are left out.
+# A spare flop that an ECO has taken is a sink like any other.
 set spare_pins 0
+set used_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[regexp {(^|/)spare_[^/]*/CLK$} [get_full_name $pin]]} {
+    if {[regexp {^(.*/)?(spare_[^/]*)/CLK$} [get_full_name $pin] -> parent instance]} {
+        if {$parent eq "" && $instance in $used_spares} {
+            lappend used_pins $pin
+            lappend sinks $pin
+            continue
+        }
         incr spare_pins
         continue
     }
@@ -172,6 +192,55 @@ if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] sinks have no clock arrival: [lrange $unclocked 0 4]"
 }
 
+# Clock path of a used spare flop, back through cells of one input
+proc clock_source {pin} {
+    set hops 0
+    while {$hops < 100} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            return "an open pin"
+        }
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $ports]} {
+            return "port [get_full_name [lindex $ports 0]] through $hops cells"
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            return "[llength $drivers] drivers on [get_full_name $net]"
+        }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set master [get_property $cell ref_name]
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[string match *lgcp* $master]} {
+            return "the clock gate [get_full_name $cell]"
+        }
+        if {[llength $inputs] != 1 || [string match sg13g2_tie* $master]} {
+            return "[get_full_name $cell] ($master)"
+        }
+        set pin [lindex $inputs 0]
+        incr hops
+    }
+    return "a path of over $hops cells"
+}
+
+set used_measured 0
+foreach pin $used_pins {
+    set name [get_full_name $pin]
+    set source [clock_source $pin]
+    puts "used spare flop $name: clock from $source"
+    if {![string match "port clk *" $source]} {
+        lappend failures "used spare flop $name is clocked from $source, not from clk through buffers alone"
+    }
+    if {$name ni $unclocked} {
+        incr used_measured
+    }
+}
+foreach instance $used_spares {
+    if {![llength [get_pins -quiet $instance/CLK]] || [get_pins $instance/CLK] ni $used_pins} {
+        lappend failures "used spare flop $instance has no clock pin among the registers"
+    }
+}
+
 # Arrival at a partition's clock pin, taken at the first cells inside
 proc pin_arrival {instance port clock corner} {
     set earliest ""
@@ -188,6 +257,15 @@ proc pin_arrival {instance port clock corner} {
         }
     }
     return $earliest
+}
+
+set sram_names {}
+foreach pin $sram_pins {
+    lappend sram_names [get_full_name $pin]
+}
+set used_names {}
+foreach pin $used_pins {
+    lappend used_names [get_full_name $pin]
 }
 
 puts [format "%-9s %-5s %6s %8s %8s %8s %9s %9s" clock corner sinks "min ns" "max ns" "skew ns" "pin ns" "inside ns"]
@@ -252,6 +330,28 @@ foreach clock {clk ring_clk} {
         if {$inside_latest > $inside_budget} {
             puts [format "          note: %.3f ns inside a partition, over the plan's %s ns" $inside_latest $inside_budget]
         }
+
+        # A used spare flop must arrive within the window of the other flops
+        set window {}
+        foreach entry $entries {
+            lassign $entry time name
+            if {$name ni $sram_names && $name ni $used_names} {
+                lappend window $time
+            }
+        }
+        set window [lsort -real $window]
+        foreach entry $entries {
+            lassign $entry time name
+            if {$name in $used_names} {
+                set within [expr {$time >= [lindex $window 0] && $time <= [lindex $window end]}]
+                puts [format "          used spare flop %s at %.3f ns, flip-flops from %.3f to %.3f ns" \
+                    $name $time [lindex $window 0] [lindex $window end]]
+                if {!$within} {
+                    lappend failures [format "used spare flop %s arrives at %.3f ns at %s, outside the flip-flops' %.3f to %.3f ns" \
+                        $name $time $corner [lindex $window 0] [lindex $window end]]
+                }
+            }
+        }
     }
     lappend figures [format "%s insertion %.3f ns (%s), skew %.3f ns (%s), partition pins %.3f ns, inside %.3f ns" \
         $clock {*}$insertion_worst {*}$skew_worst $pin_worst $inside_worst]
@@ -266,7 +366,7 @@ set label [env_or LABEL ""]
 if {$label ne ""} {
     set label " ($label)"
 }
-puts "clock report $verdict$label: [join $figures {; }]; $flop_count flip-flops ($spare_pins spare flip-flops left out) and [llength $sram_pins] clock pins of [llength $srams] SRAMs; limits $insertion_limit ns and $skew_limit ns; [llength $failures] failures"
+puts "clock report $verdict$label: [join $figures {; }]; $flop_count flip-flops (spare flip-flops: $spare_pins left out, $used_measured used and measured) and [llength $sram_pins] clock pins of [llength $srams] SRAMs; limits $insertion_limit ns and $skew_limit ns; [llength $failures] failures"
 if {[llength $failures]} {
     exit 1
 }
