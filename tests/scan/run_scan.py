@@ -200,7 +200,9 @@ def main():
     used_nets, used_lines, used_failures = [], [], []
     if args.used_spares:
         used_nets, used_lines, used_failures = used_flops(args.top_netlist, args.used_spares)
-        nets += [net for net in used_nets if net not in nets]
+        for net in used_nets:
+            if net not in nets:
+                nets.append(net)
     with open(args.out / "reset_nets.svh", "w") as include:
         include.write(f"  wire [{len(nets) - 1}:0] reset_nets = {{\n")
         include.write(",\n".join(f"    {net}" for net in nets))
