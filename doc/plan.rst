@@ -817,6 +817,20 @@ The spares nearest the changed logic are taken first, and a fix that needs
 more than one island's mix is split over two islands only where the wire
 between them meets timing.
 
+The ECO keeps a list of the spares it takes, one line for each with the
+instance, its cell and its use (for example ``spare_engine_11
+sg13g2_dfrbp_1 rebuild fault register``), and ``#`` starts a comment. The
+project's own checks read it when make is given ``USED_SPARES=FILE``. A
+listed spare must exist as its cell. The floorplan check then wants every
+input of it driven by other than a spare tie and one of its outputs loaded,
+and it reports each island's used and free spares by cell. The clock report
+counts a listed flip-flop in insertion and skew. Its clock must come from
+``clk`` through buffers alone, without a clock gate, and arrive within the
+window of the other flip-flops at every corner. The scan shift simulation
+reports a listed flip-flop as outside the chains and watches its reset net.
+Every spare that is not listed must still be tied and open. The top's spares
+are the only ones such a list can name.
+
 RTL freeze
 ----------
 

@@ -38,13 +38,18 @@ CHECK_TOP_LOG ?= $(OUT_ROOT)/atria_ics/logs/place.log
 CHECK_PART_LOG ?= $(OUT_ROOT)/solve_part/logs/place.log
 CHECK_CLOCK_TREE ?= built
 
+# Spares of the top that a metal-only ECO has taken, as the ECO's list
+# names them. Left empty, every spare must still be tied and open.
+USED_SPARES ?=
+CHECK_USED_SPARES = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+
 CHECK_SPEF_ENV = TOP_SPEF_SLOW=$(call check_top_spef,slow) PART_SPEF_SLOW=$(call check_part_spef,slow) \
 	TOP_SPEF_TYP=$(call check_top_spef,typ) PART_SPEF_TYP=$(call check_part_spef,typ) \
 	TOP_SPEF_FAST=$(call check_top_spef,fast) PART_SPEF_FAST=$(call check_part_spef,fast)
 
 .PHONY: signoff-scripts signoff-scripts-bad check-dry-run-views electrical-margins \
 	flat-timing flat-timing-bad clock-report clock-report-bad scan-sim scan-sim-bad xcheck xcheck-bad floorplan-final \
-	diode-joins diode-joins-cases base-check base-check-bad
+	diode-joins diode-joins-cases base-check base-check-bad used-spares-bad
 
 # Every check runs even when one before it fails
 signoff-scripts:
@@ -56,7 +61,7 @@ signoff-scripts:
 
 signoff-scripts-bad:
 	@status=0; \
-	for check in flat-timing-bad clock-report-bad scan-sim-bad xcheck-bad diode-joins-cases base-check-bad; do \
+	for check in flat-timing-bad clock-report-bad scan-sim-bad xcheck-bad diode-joins-cases base-check-bad used-spares-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -122,7 +127,7 @@ flat-timing-bad: $(CHECK_INPUTS)
 clock-report: $(CHECK_INPUTS)
 	@mkdir -p $(CHECKS_OUT)/clock_report
 	@env TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) $(CHECK_SPEF_ENV) \
-		CORNERS="$(CHECK_CORNERS)" LABEL="$(CHECK_LABEL)" \
+		CORNERS="$(CHECK_CORNERS)" LABEL="$(CHECK_LABEL)" USED_SPARES=$(USED_SPARES) PYTHON=$(PYTHON) \
 		$(CHECK_STA) scripts/clock_report.tcl > $(CHECKS_OUT)/clock_report/report.log 2>&1; \
 		status=$$?; \
 		if grep -q "^clock report " $(CHECKS_OUT)/clock_report/report.log; then \
@@ -152,7 +157,7 @@ clock-report-bad: $(CHECK_INPUTS)
 
 # Scan shift through all seven chains
 CHECK_SCAN_ARGS = --top-netlist $(CHECK_TOP_NETLIST) --part-netlist $(CHECK_PART_NETLIST) \
-	--top-log $(CHECK_TOP_LOG) --part-log $(CHECK_PART_LOG)
+	--top-log $(CHECK_TOP_LOG) --part-log $(CHECK_PART_LOG) $(CHECK_USED_SPARES)
 scan-sim: $(CHECK_INPUTS)
 	@$(PYTHON) tests/scan/run_scan.py $(CHECK_SCAN_ARGS) --out $(CHECKS_OUT)/scan --label "$(CHECK_LABEL)"
 
@@ -194,12 +199,56 @@ floorplan-final:
 	@status=0; \
 	for entry in solve_part:$(LAYOUT_solve_part) atria_ics:$(LAYOUT_atria_ics); do \
 		level=$${entry%%:*}; \
+		used=; [ $$level = atria_ics ] && used="$(CHECK_USED_SPARES)"; \
 		openroad -python -exit -threads $(THREADS) scripts/check_floorplan.py --level $$level \
-			--db $${entry#*:}/final.odb --settings flow/settings_$$level.tcl \
+			--db $${entry#*:}/final.odb --settings flow/settings_$$level.tcl $$used \
 			> $(CHECKS_OUT)/floorplan_$$level.log 2>&1 || status=1; \
-		grep -E "^(PASS|FAIL|check_floorplan)|^  (core|channel|utilization)" $(CHECKS_OUT)/floorplan_$$level.log; \
+		grep -E "^(PASS|FAIL|check_floorplan)|^  (core|channel|utilization|spares of)" $(CHECKS_OUT)/floorplan_$$level.log; \
 	done; \
 	exit $$status
+
+# Used spares: tied.txt names two spare flops and an inverter of the
+# engine's island that are still tied, ones that release 1.2's ECO leaves
+# free, and the clock report sees the second flop moved onto a gated clock
+# branch. unknown.txt names a spare that is not there and one under another
+# cell.
+USED_BAD = $(CHECKS_OUT)/used_spares_bad
+used-spares-bad: $(CHECK_INPUTS)
+	@mkdir -p $(USED_BAD)
+	@for listing in tied unknown; do \
+		if openroad -python -exit -threads $(THREADS) scripts/check_floorplan.py --level atria_ics \
+			--db $(LAYOUT_atria_ics)/final.odb --settings flow/settings_atria_ics.tcl \
+			--used-spares tests/cases/used_spares/$$listing.txt > $(USED_BAD)/floorplan_$$listing.log 2>&1; then \
+			cat $(USED_BAD)/floorplan_$$listing.log; echo "check_floorplan passed the used-spare list $$listing.txt"; exit 1; \
+		fi; \
+	done
+	@for fault in "tied:spare_engine_23/CLK is used but still tied" "tied:spare_engine_29/A is used but still tied" \
+		"tied:spare_engine_29 is used but drives no load" "unknown:spare_engine_99 (line 4) is not in the design" \
+		"unknown:spare_engine_29 (line 3) is a sg13g2_inv_1 in the design, listed as"; do \
+		grep -qF "FAIL spares: $${fault#*:}" $(USED_BAD)/floorplan_$${fault%%:*}.log \
+			|| { echo "check_floorplan missed: $${fault#*:}"; exit 1; }; \
+	done
+	@tail -qn1 $(USED_BAD)/floorplan_tied.log $(USED_BAD)/floorplan_unknown.log
+	@sed -f tests/cases/used_spares/gated.sed $(CHECK_TOP_NETLIST) > $(USED_BAD)/atria_ics.v
+	@! cmp -s $(CHECK_TOP_NETLIST) $(USED_BAD)/atria_ics.v || { echo "the gated clock edit changed nothing"; exit 1; }
+	@if env TOP_NETLIST=$(USED_BAD)/atria_ics.v PART_NETLIST=$(CHECK_PART_NETLIST) $(CHECK_SPEF_ENV) \
+		CORNERS="$(CHECK_CORNERS)" LABEL="bad input" USED_SPARES=tests/cases/used_spares/tied.txt PYTHON=$(PYTHON) \
+		$(CHECK_STA) scripts/clock_report.tcl > $(USED_BAD)/clock_report.log 2>&1; then \
+		tail -5 $(USED_BAD)/clock_report.log; echo "clock report passed the used-spare list tied.txt"; exit 1; \
+	fi
+	@for fault in "spare_engine_23/CLK is clocked from spare_engine_tie" "spare_engine_35/CLK is clocked from the clock gate"; do \
+		grep -qF "used spare flop $$fault" $(USED_BAD)/clock_report.log || { echo "clock report missed: $$fault"; exit 1; }; \
+	done
+	@tail -1 $(USED_BAD)/clock_report.log
+	@if $(PYTHON) tests/scan/run_scan.py $(CHECK_SCAN_ARGS) --used-spares tests/cases/used_spares/tied.txt \
+		--out $(USED_BAD)/scan --label "bad input" > $(USED_BAD)/scan.txt; then \
+		cat $(USED_BAD)/scan.txt; echo "scan sim passed the used-spare list tied.txt"; exit 1; \
+	fi
+	@for fault in "used spare flop spare_engine_23 .*outside the scan chains" "a reset pin was asserted"; do \
+		grep -q "$$fault" $(USED_BAD)/scan.txt || { echo "scan sim missed: $$fault"; exit 1; }; \
+	done
+	@tail -1 $(USED_BAD)/scan.txt
+	@echo "floorplan check, clock report and scan sim failed the used-spare lists on every planted fault, see $(USED_BAD)"
 
 # Smallest slew and capacitance margins of each level at slow, on sign-off's
 # own parasitics. A report, which fails only when it cannot be made.

@@ -187,7 +187,7 @@ tests (`.ci/run` installs it).
 | `make eco-solve_part`, `make eco-atria_ics` | each level's ECO on its routed layout: at the top a clock trim of the partition pins first, then buffers beside SRAM pins, setup sizing, and hold, slew and capacitance repair on the extracted parasitics, and at the top a fresh route of any net still over the antenna rule |
 | `make gds-solve_part`, `make gds-atria_ics` | each level to GDS |
 | `make signoff` | every level from the checkout to GDS, then `signoff` on both levels and the project's own checks (about 76 minutes at 8 threads from an empty build; `RECORD=1` records the figures in runs/signoff.csv) |
-| `make signoff-scripts` | the project's own checks: flat timing, clock insertion and skew, scan shift, four-state reset, floorplan targets of both routed layouts, and the smallest slew and capacitance margins of each level at slow (`make electrical-margins`) |
+| `make signoff-scripts` | the project's own checks: flat timing, clock insertion and skew, scan shift, four-state reset, floorplan targets of both routed layouts, and the smallest slew and capacitance margins of each level at slow (`make electrical-margins`); `USED_SPARES=FILE` gives them the list of the top's spares that an ECO has taken |
 | `make antenna-strict` | the kit's antenna deck read strictly on both levels' GDS: every gate over a ratio of 200 with its instance, failing beyond 220 (about 15 minutes) |
 | `make handoff`, `make handoff-trial` | the hand-off views in build/handoff, and the top timed from them alone |
 | `make pictures` | the layout pictures in runs/pictures |
