@@ -5,10 +5,11 @@ CI_OUT := $(OUT_ROOT)/ci
 
 .PHONY: ci ci-signoff ci-signoff-part ci-early ci-early-solve_part ci-early-atria_ics bench lanes model model-test lint
 
-# The test command: bench, mutants and lock at both levels, model tests,
+# The test command: bench, mutants and lock at both levels, the patched
+# bench of release 1.2's ECO with its coverage and mutants, model tests,
 # the partition through placement with its checks, the diode-join check's
 # cases, early constraint checks
-ci: ci-signoff ci-signoff-part model-test lint ci-flow diode-joins-cases ci-early lanes
+ci: ci-signoff ci-signoff-part ci-signoff-eco1 model-test lint ci-flow diode-joins-cases ci-early lanes
 	@echo "CI PASS"
 
 ci-signoff:
@@ -54,21 +55,36 @@ model:
 # signed-off layouts, so make signoff must have run first.
 HANDOFF := $(OUT_ROOT)/handoff
 HANDOFF_LOGS := $(OUT_ROOT)/handoff_logs
-TOP_FINAL := $(LAYOUT_atria_ics)/final
+
+# The top handed off: release 1.1's layout, or with HANDOFF_TOP=eco1 the
+# layout of release 1.2's metal-only ECO, with its sign-off and checks
+HANDOFF_TOP ?= atria_ics
+ifeq ($(HANDOFF_TOP),eco1)
+TOP_LAYOUT := $(OUT_ROOT)/eco1
+TOP_GDS := $(OUT_ROOT)/eco1/final.gds
+TOP_SIGNOFF := $(OUT_ROOT)/signoff-atria_ics_eco1
+TOP_CHECKS := $(OUT_ROOT)/eco1/checks
+else
+TOP_LAYOUT := $(LAYOUT_atria_ics)
+TOP_GDS := $(OUT_ROOT)/atria_ics/final.gds
+TOP_SIGNOFF := $(OUT_ROOT)/signoff-atria_ics
+TOP_CHECKS := $(OUT_ROOT)/checks
+endif
+TOP_FINAL := $(TOP_LAYOUT)/final
 TOP_FINAL_VIEWS := $(addprefix $(TOP_FINAL)/atria_ics,.lef _slow.lib _typ.lib _fast.lib)
 
 .PHONY: handoff handoff-bad handoff-trial
-$(TOP_FINAL_VIEWS) &: $(LAYOUT_atria_ics)/final.odb flow/views_final.tcl constraints/atria_ics.sdc
+$(TOP_FINAL_VIEWS) &: $(TOP_LAYOUT)/final.odb flow/views_final.tcl constraints/atria_ics.sdc
 	@for corner in slow typ fast; do \
 		echo "views_final $$corner atria_ics"; \
-		env $(atria_ics_ENV) OUT=$(LAYOUT_atria_ics) CORNER=$$corner $(OPENROAD) flow/views_final.tcl \
+		env $(atria_ics_ENV) OUT=$(TOP_LAYOUT) CORNER=$$corner $(OPENROAD) flow/views_final.tcl \
 			> $(OUT_ROOT)/atria_ics/logs/views_final_$$corner.log 2>&1 \
 			|| { tail -20 $(OUT_ROOT)/atria_ics/logs/views_final_$$corner.log; exit 1; }; \
 	done
 
 # Stand-alone constraints of each level and mode, written from the routed
 # database with the parasitics of every corner
-HANDOFF_DB_atria_ics := $(LAYOUT_atria_ics)/final.odb
+HANDOFF_DB_atria_ics := $(TOP_LAYOUT)/final.odb
 HANDOFF_DB_solve_part := $(LAYOUT_solve_part)/final.odb
 HANDOFF_VIEWS_atria_ics := $(TOP_FINAL)
 HANDOFF_VIEWS_solve_part := $(PART_FINAL)
@@ -89,25 +105,25 @@ $(foreach level,atria_ics solve_part,$(foreach mode,func shift,$(eval $(call han
 # Pin assignment of both levels, and the partition's pins in its four places
 HANDOFF_PINS := $(TOP_FINAL)/atria_ics_pins.def $(TOP_FINAL)/atria_ics_pins.csv $(TOP_FINAL)/solve_part_placements.csv \
 	$(PART_FINAL)/solve_part_pins.def $(PART_FINAL)/solve_part_pins.csv
-$(HANDOFF_PINS) &: $(LAYOUT_atria_ics)/final.odb $(LAYOUT_solve_part)/final.odb scripts/handoff_pins.py
+$(HANDOFF_PINS) &: $(TOP_LAYOUT)/final.odb $(LAYOUT_solve_part)/final.odb scripts/handoff_pins.py
 	@mkdir -p $(HANDOFF_LOGS)
-	@openroad -python -exit -threads $(THREADS) scripts/handoff_pins.py --top-db $(LAYOUT_atria_ics)/final.odb \
+	@openroad -python -exit -threads $(THREADS) scripts/handoff_pins.py --top-db $(TOP_LAYOUT)/final.odb \
 		--part-db $(LAYOUT_solve_part)/final.odb --top-out $(TOP_FINAL) --part-out $(PART_FINAL) \
 		> $(HANDOFF_LOGS)/pins.log 2>&1 || { tail -25 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	@grep "^handoff pins" $(HANDOFF_LOGS)/pins.log
 
 # Reports of the project's own flat checks, as make signoff-scripts left them
 HANDOFF_FLAT := $(foreach session,func_slow func_fast shift_slow shift_fast,\
-	$(addprefix $(OUT_ROOT)/checks/flat_timing/$(session),.txt .log _paths.rpt))
-HANDOFF_CLOCK := $(OUT_ROOT)/checks/clock_report/report.log
+	$(addprefix $(TOP_CHECKS)/flat_timing/$(session),.txt .log _paths.rpt))
+HANDOFF_CLOCK := $(TOP_CHECKS)/clock_report/report.log
 
 # The folder is emptied first, so that it holds exactly what the manifest lists
-handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds \
+handoff: $(TOP_GDS) $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds \
 		$(HANDOFF_SDCS) $(HANDOFF_PINS)
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/reports/flat_timing
-	cp $(OUT_ROOT)/atria_ics/final.gds $(HANDOFF)/atria_ics.gds
-	cp $(LAYOUT_atria_ics)/final.v $(HANDOFF)/atria_ics.v
+	cp $(TOP_GDS) $(HANDOFF)/atria_ics.gds
+	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/atria_ics.v
 	cp $(LAYOUT_solve_part)/final.v $(HANDOFF)/solve_part.v
 	cp $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds $(HANDOFF)/
 	cp $(TOP_FINAL)/atria_ics_*.spef $(PART_FINAL)/solve_part_*.spef $(HANDOFF)/
@@ -116,9 +132,9 @@ handoff: $(OUT_ROOT)/atria_ics/final.gds $(TOP_FINAL_VIEWS) $(PART_FINAL_VIEWS) 
 	cp -p $(HANDOFF_CLOCK) $(HANDOFF)/reports/clock_report.log
 	$(PYTHON) scripts/handoff_check_sdc.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS)/sdc \
 		$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDCS)))
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --top-db $(LAYOUT_atria_ics)/final.odb \
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --top-db $(TOP_LAYOUT)/final.odb \
 		--part-db $(LAYOUT_solve_part)/final.odb --top-views $(TOP_FINAL) --part-views $(PART_FINAL) \
-		--top-signoff $(OUT_ROOT)/signoff-atria_ics --part-signoff $(OUT_ROOT)/signoff-solve_part
+		--top-signoff $(TOP_SIGNOFF) --part-signoff $(OUT_ROOT)/signoff-solve_part
 
 # The SDC check must fail on a missing port and on constraints that still
 # need the sign-off helper and the environment
@@ -138,5 +154,5 @@ handoff-bad:
 
 # The top timed from the hand-off folder alone, against the sign-off run
 handoff-trial: handoff
-	$(PYTHON) scripts/handoff_trial.py --handoff $(HANDOFF) --signoff $(OUT_ROOT)/signoff-atria_ics \
+	$(PYTHON) scripts/handoff_trial.py --handoff $(HANDOFF) --signoff $(TOP_SIGNOFF) \
 		--logs $(HANDOFF_LOGS)/trial

@@ -161,11 +161,16 @@ def main():
     if failure and first and known and reference is not None:
         order = reference.order
         if (known.group(1), known.group(2)) in order and (first.group(1), first.group(2)) in order:
-            accepted = order.index((first.group(1), first.group(2))) >= order.index((known.group(1), known.group(2)))
+            # Only databases may differ: every GDS, view and netlist must still equal the release's
+            others = [line.split()[1:3] for line in report if line.split()[:1] in (["differs"], ["missing"])
+                      and not line.split()[2].endswith(".odb")]
+            accepted = not others and \
+                order.index((first.group(1), first.group(2))) >= order.index((known.group(1), known.group(2)))
         elif (known.group(1), known.group(2)) not in order:
             failure = f"the row base_check in {args.pending} names {known.group(1)} {known.group(2)}, which the list lacks"
     if accepted:
-        report.append(f"base check OPEN: {failure}; listed in {args.pending}")
+        report.append(f"base check OPEN: {failure}; only databases differ, every GDS, view and netlist "
+                      f"equals the list's, and the difference is listed in {args.pending}")
         failure = None
     elif failure:
         report.append(f"base check FAIL: {failure}")

@@ -2,6 +2,8 @@
 # reset X check, each with a run on a known bad input
 
 CHECKS_OUT = $(OUT_ROOT)/checks
+# The top's folder of parasitics: atria_ics, or eco1 for release 1.2's ECO
+CHECK_TOP_DIR ?= atria_ics
 CHECK_STA = sta -no_init -exit -threads $(THREADS)
 CHECK_CORNERS := slow typ fast
 
@@ -18,22 +20,24 @@ check_part_spef = $(CHECK_VIEWS)/solve_part_$(1).spef
 CHECK_LABEL ?= dry run on $(CHECK_DRY_STAGE).odb
 CHECK_INPUTS := check-dry-run-views
 else
-CHECK_TOP_NETLIST ?= $(LAYOUT_atria_ics)/final.v
+CHECK_TOP_LAYOUT ?= $(LAYOUT_atria_ics)
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_LAYOUT)/final.v
 CHECK_PART_NETLIST ?= $(LAYOUT_solve_part)/final.v
-check_top_spef = $(OUT_ROOT)/atria_ics/$(1).spef
+check_top_spef = $(OUT_ROOT)/$(CHECK_TOP_DIR)/$(1).spef
 check_part_spef = $(OUT_ROOT)/solve_part/$(1).spef
 CHECK_LABEL ?=
 # Parasitics: each level's sign-off extraction, one file a corner
-CHECK_INPUTS := $(foreach level,atria_ics solve_part,$(foreach corner,$(CHECK_CORNERS),$(OUT_ROOT)/$(level)/$(corner).spef))
+CHECK_INPUTS := $(foreach level,$(CHECK_TOP_DIR) solve_part,$(foreach corner,$(CHECK_CORNERS),$(OUT_ROOT)/$(level)/$(corner).spef))
 endif
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 define signoff_spef
-$(OUT_ROOT)/$(1)/$(2).spef: $(OUT_ROOT)/signoff-$(1)/parasitics/$$(SIGNOFF_CORNER_$(2)).spef
+$(OUT_ROOT)/$(1)/$(2).spef: $(OUT_ROOT)/signoff-$(3)/parasitics/$$(SIGNOFF_CORNER_$(2)).spef
 	ln -sf $$(abspath $$<) $$@
 endef
-$(foreach level,atria_ics solve_part,$(foreach corner,$(CHECK_CORNERS),$(eval $(call signoff_spef,$(level),$(corner)))))
+$(foreach level,atria_ics solve_part,$(foreach corner,$(CHECK_CORNERS),$(eval $(call signoff_spef,$(level),$(corner),$(level)))))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call signoff_spef,eco1,$(corner),atria_ics_eco1)))
 CHECK_TOP_LOG ?= $(OUT_ROOT)/atria_ics/logs/place.log
 CHECK_PART_LOG ?= $(OUT_ROOT)/solve_part/logs/place.log
 CHECK_CLOCK_TREE ?= built
@@ -175,9 +179,10 @@ scan-sim-bad: $(CHECK_INPUTS)
 	done
 	@echo "scan sim failed the bad input on both planted faults, see $(SCAN_BAD)/result.txt"
 
-# Four-state reset simulation of the RTL
+# Four-state reset simulation of the RTL, or of an ECO's patched copy
+XCHECK_RTL ?= rtl
 xcheck:
-	@$(PYTHON) tests/xcheck/run_xcheck.py --out $(CHECKS_OUT)/xcheck
+	@$(PYTHON) tests/xcheck/run_xcheck.py --rtl $(XCHECK_RTL) --out $(CHECKS_OUT)/xcheck
 
 # The bad input is the RTL with the reset of the output buffer's read pointer removed
 XCHECK_BAD = $(CHECKS_OUT)/xcheck_bad
@@ -197,7 +202,7 @@ xcheck-bad:
 floorplan-final:
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
-	for entry in solve_part:$(LAYOUT_solve_part) atria_ics:$(LAYOUT_atria_ics); do \
+	for entry in solve_part:$(LAYOUT_solve_part) atria_ics:$(CHECK_TOP_LAYOUT); do \
 		level=$${entry%%:*}; \
 		used=; [ $$level = atria_ics ] && used="$(CHECK_USED_SPARES)"; \
 		openroad -python -exit -threads $(THREADS) scripts/check_floorplan.py --level $$level \

@@ -1,0 +1,30 @@
+# Atria-ICS top level, release 1.2: the metal-only ECO on release 1.1's top
+include = ["signoff/atria_ics.limits.toml", "signoff/atria_ics_common.toml"]
+design = "build/eco1/src/design.json"
+patience = 4
+
+[vars]
+part_views = "build/solve_part/eco/final"
+
+[files]
+synth = "build/eco1/synth.v"
+odb = "build/eco1/final.odb"
+gds = "build/eco1/final.gds"
+
+# Base layers, pins, outline and the clock tree of release 1.1, and its
+# supply grid on the top metals
+[frozen]
+start = "build/atria_ics/eco/antenna/final.odb"
+keep = ["base_layers", "pins", "ports", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+except = []
+reason = "release 1.2 changes Metal1 to Metal5 and Via1 to Via4 only"
+
+# Metal only
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
