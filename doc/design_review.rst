@@ -119,3 +119,80 @@ as in the verification plan.
        Mailbox busy is reported apart from engine busy, and software polls
        it.
      - ``test=flush_stamps``.
+
+Release 1.2
+-----------
+
+Release 1.2 discards a miss rebuild that meets a pivot at or below zero, as
+a metal-only ECO on the spare cells of release 1.1 (Atria-ICS specification
+and plan, "Discarded rebuild" and "Metal-only changes"). A reading of the
+change against the plan, before the ECO was made, found six cases (E1 to
+E6). Each row gives the fix that went into the specification, the ECO or
+the checks, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The nearest clock leaf of the spare flip-flop can be full (8 sinks,
+       the kit's fanout limit), a gated branch (a pivot row's column gate or
+       the lookup's raw-way gate) or ``ring_clk``. On a gated branch the
+       flop misses the one-cycle fault pulse, and the bench's case 23
+       validates its way as in 1.1.
+     - serious
+     - The ECO script joins the flop's clock to a leaf of ``clk`` that has
+       only buffers above it, fewer than 8 sinks and an arrival inside the
+       window of the other ``clk`` flip-flops, and its reset to a core reset
+       net with room.
+     - ``equiv`` and the gate-level bench on the ECO's configuration, the
+       clock report with the used flop as a sink, and the clock report's
+       bad input with the flop moved onto a gated branch.
+   * - E2
+     - On a machine that builds another base, the ECO and ``frozen`` pass
+       against a base that no mask set has.
+     - serious
+     - The ECO starts only after ``make`` has compared the rebuilt base
+       with the release's stage checksums, and fails at the first stage
+       that differs unless that difference stands open in the pending list
+       with its cause. Placement mirrors in a run of its own, which removes
+       the one step whose result changed from run to run.
+     - ``make base-check`` in ``make signoff`` and its bad inputs
+       (``make base-check-bad``), and the run record "Rebuilding the
+       release base".
+   * - E3
+     - Two states that both fault, stepped in turn, keep the engine
+       rebuilding and discarding, so good states are rarely cached.
+     - moderate
+     - A discard sets the stamps-changed flag, so no rebuild starts until
+       the flush command.
+     - ``test=discard_pair``, and the protocol model's check that no
+       rebuild starts between a discard and the flush command.
+   * - E4
+     - ``except`` entries for spares that no kept item reports as changed
+       fail the check, and without ``layers`` the supply grid is not held.
+     - moderate
+     - The ECO's configuration keeps ``clock_tree``, lists TopMetal1,
+       TopVia1, TopMetal2 and TopVia2 under ``layers``, and excepts only the
+       used flop, with its reason.
+     - ``frozen`` on the ECO's configuration.
+   * - E5
+     - The project's spare check fails on every used spare, and the clock
+       report leaves out ``spare_*/CLK``, so the new sink goes unmeasured.
+     - moderate
+     - A list of used spares in eco/, which the floorplan check, the clock
+       report and the scan simulation read.
+     - The three checks on the ECO'd top, and ``make used-spares-bad``.
+   * - E6
+     - Pivot fault now has two causes, a faulted fallback build and a
+       discarded rebuild.
+     - minor
+     - Software clears status before the fallback build and reads pivot
+       fault once fallback ready is set and before the first step
+       (integration notes, "Software start-up").
+     - ``test=discard_fallback``.
