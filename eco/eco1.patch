@@ -473,7 +473,7 @@ index 4764baf..dfb1a97 100644
      if (!rst_n) begin
        pivot_fault <= 1'b0;
 diff --git a/design.json b/design.json
-index 2fd7ada..9e1bff9 100644
+index 2fd7ada..5922cef 100644
 --- a/design.json
 +++ b/design.json
 @@ -79,13 +79,13 @@
@@ -489,12 +489,12 @@ index 2fd7ada..9e1bff9 100644
        "+test=mixed_random +ring_ns=20 +seed=3",
 -      "+test=extremes +ring_ns=20"
 +      "+test=extremes +ring_ns=20",
-+      "+test=discard,discard_pair,discard_clear,discard_resets,discard_fallback +ring_ns=20"
++      "+test=discard,discard_race,discard_pair,discard_clear,discard_resets,discard_fallback +ring_ns=20"
      ]
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/atria_tb.sv b/tb/atria_tb.sv
-index b8b6100..70b8bc4 100644
+index b8b6100..89203ad 100644
 --- a/tb/atria_tb.sv
 +++ b/tb/atria_tb.sv
 @@ -66,10 +66,13 @@ module atria_tb;
@@ -838,7 +838,7 @@ index b8b6100..70b8bc4 100644
            if (&saturated) begin
              pool_tables.push_back(tables[t]);
              pool_currents.push_back(current);
-@@ -1822,6 +1970,228 @@ module atria_tb;
+@@ -1822,6 +1970,269 @@ module atria_tb;
      check_counts();
    endtask
  
@@ -910,6 +910,47 @@ index b8b6100..70b8bc4 100644
 +    wait_quiet();
 +    read_status();
 +    expect_status(ST_PIVOT_FAULT, 1'b0, "pivot fault");
++    check_counts();
++  endtask
++
++  // Steps on the faulting state at full rate across its discarding tag write.
++  // Each of 16 rebuilds starts the stream one cycle later after the miss, so
++  // that write lands at every edge from 0 to 15 of some step, edges 0 to 5
++  // included, wherever the engine places it. The stream starts halfway to
++  // the rebuild floor, after the flush has been seen to end. Every step must
++  // miss, and no rebuild may start after the discard.
++  task automatic run_discard_race();
++    bring_up();
++    for (int phase = 0; phase < SOLVE_CYCLES; phase++) begin
++      longint start;
++      longint first;
++      flush(T_SECOND_FAULT);
++      if (!building || !build_faults) begin
++        fail("bench: the step after the flush did not start a faulting rebuild");
++        return;
++      end
++      start = build_start;
++      first = start + REBUILD_FLOOR / 2 + phase;
++      if (cycle >= first - 1)
++        fail("bench: the flush ended too late for the stream");
++      for (int i = 0; i < REBUILD_BOUND / SOLVE_CYCLES; i++)
++        offer(T_SECOND_FAULT, -1, first);
++      while (cycle <= first)
++        @(negedge clk);
++      if (last_accept != first)
++        fail($sformatf("bench: stream accepted from %0d, wanted %0d", last_accept, first));
++      settle_engine();
++      offer_queue.delete();
++      wait_quiet();
++      read_status();
++      expect_status(ST_ENGINE_BUSY, 1'b0, "engine busy");
++      expect_status(ST_STAMPS_CHANGED, 1'b1, "stamps changed");
++      if (status_top[47:32] != 16'(rebuilds_expected))
++        fail($sformatf("status rebuilds %0d after a discarded rebuild, expected %0d", status_top[47:32],
++                       rebuilds_expected));
++    end
++    $display("discarding write of %06h met by full-rate steps at %0d phases", state_of(T_SECOND_FAULT),
++             SOLVE_CYCLES);
 +    check_counts();
 +  endtask
 +
@@ -1067,7 +1108,7 @@ index b8b6100..70b8bc4 100644
    // Vector files and the bench's own solve against the model
  
    task automatic load_vectors();
-@@ -1839,8 +2209,8 @@ module atria_tb;
+@@ -1839,8 +2250,8 @@ module atria_tb;
      $readmemh("tests/cases/config_words.hex", config_words);
      $readmemh("tests/cases/changed_word.hex", changed_word);
      $readmemh("tests/cases/changed_base.hex", changed_base);
@@ -1078,7 +1119,7 @@ index b8b6100..70b8bc4 100644
      $readmemh("tests/cases/currents.hex", currents);
      $readmemh("tests/cases/solve_checks.hex", solve_checks);
  
-@@ -1869,47 +2239,135 @@ module atria_tb;
+@@ -1869,47 +2280,136 @@ module atria_tb;
        fail("vector roles: race states");
      if (!table_words[T_PIVOT_FAULT][24] || !table_words[T_NEW_STAMPS][28] || state_of(T_ZERO_BASE) != 0)
        fail("vector roles: flags");
@@ -1178,6 +1219,7 @@ index b8b6100..70b8bc4 100644
 +      "mixed_random": fork run_mixed_random(); join
 +      "extremes": fork run_extremes(); join
 +      "discard": fork run_discard(); join
++      "discard_race": fork run_discard_race(); join
 +      "discard_pair": fork run_discard_pair(); join
 +      "discard_clear": fork run_discard_clear(); join
 +      "discard_resets": fork run_discard_resets(); join

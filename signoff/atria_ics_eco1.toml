@@ -17,8 +17,8 @@ gds = "build/eco1/final.gds"
 start = "build/atria_ics/eco/antenna/final.odb"
 keep = ["base_layers", "pins", "ports", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = []
-reason = "release 1.2 changes Metal1 to Metal5 and Via1 to Via4 only"
+except = ["spare_engine_11"]
+reason = "release 1.2 changes Metal1 to Metal5 and Via1 to Via4 only; spare_engine_11 is the spare flip-flop that now holds the fault of the current rebuild, moved from its tie onto the clk leaf clkbuf_leaf_64_clk_regs"
 
 # Metal only
 [[goal]]
