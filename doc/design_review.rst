@@ -163,8 +163,8 @@ the checks, and the test or run that covers it.
        with its cause. Placement mirrors in a run of its own, which removes
        the one step whose result changed from run to run.
      - ``make base-check`` in ``make signoff`` and its bad inputs
-       (``make base-check-bad``), and the run record "Rebuilding the
-       release base".
+       (``make base-check-bad``), and the run record "Release 1.1 rebuilt
+       as the ECO's base".
    * - E3
      - Two states that both fault, stepped in turn, keep the engine
        rebuilding and discarding, so good states are rarely cached.

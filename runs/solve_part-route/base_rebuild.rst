@@ -72,12 +72,18 @@ library's own routines (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA``,
 which the loader's diagnostics show as taken). Writing the database after
 each step did not settle it either (41c7b0dc in 1 of 6 runs at 8 threads).
 
-The flow is being changed so that ``optimize_mirroring`` and the rest of
-the stage run in a second OpenROAD run that reads the legal placement back from
-place_legal.odb, so that nets lie in memory in the order of the file. A
-scratch copy of that split gave the release's place.odb in 4 of 4 runs, two
-at 8 threads and two at 1 thread, with place_legal.odb at caeb1a30 each
-time. We cannot say why the release's own run came out the same way, and
+The flow now runs ``optimize_mirroring`` and the rest of the stage in a
+second OpenROAD run that reads the legal placement back from
+place_legal.odb (flow/place_mirror.tcl), so that nets lie in memory in the
+order of the file. From the release's pdn.odb it gave the release's
+place.odb in 8 of 8 runs (six at 8 threads, one at 4, one at 1), with
+place_legal.odb at caeb1a30 each time. On the other placement's top the
+split gave the same top place.odb as the single run (97681eeb, two runs),
+so it does not move the top's result either. A build of the flow with the
+split from an empty folder (``make gds-atria_ics THREADS=8``) then equalled
+the release in every stage up to grt.odb at both levels: partition
+place.odb a188dfd4 and cts.odb 27ffc479, top place.odb a88fdd06 and cts.odb
+9b6d1339. We cannot say why the release's own run came out as it did, and
 so a rebuild must still be held to the list.
 
 The top's global route
@@ -135,18 +141,24 @@ at 8 threads and once with the mask, and the split stage 4 times. At most
 two trials ran side by side, while other builds used the machine. The top's
 route stage ran twice.
 
-Not run: the split in the flow itself and a full rebuild with it, the
-partition's route stage twice, and the top's stages after grt.odb twice. A
+The flow with the split was built once from an empty folder through both
+levels' GDS. There, as in the top's trials, the partition's grt.odb too
+differed from the release's in bytes while its route_first.odb, final.odb,
+views and GDS equalled the release's, and the top's eco/antenna/final.odb
+differed while its final.gds and netlist equalled the release's. Not run:
+the partition's route stage twice, and the top's stages after grt.odb
+twice. A
 database written after each step adds memory traffic of its own, so those
 trials are not the stage as it runs in the flow. The release's databases
 are gone, so no fingerprint of them exists beyond place.odb, which the
 trials gave again.
 
-Commands, with ``STUDY`` a scratch folder outside the checkout and the
+Commands, with ``REBUILD`` the rebuild's build folder, ``STUDY`` a scratch
+folder outside the checkout, and the
 Makefile's environment for the level (``LEVEL``, ``OUT``, ``SDC``,
 ``FLOW_DIR``, ``THREADS``, and for the top the partition views)::
 
-    make base-check BASE_BUILD=/var/cache/atria-ics/base-build
+    make base-check BASE_BUILD=REBUILD
     make base-check-bad
     openroad -no_init -exit -threads 8 $STUDY/place_steps.tcl
     openroad -no_init -exit -threads 8 $STUDY/route_grt.tcl
