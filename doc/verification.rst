@@ -47,12 +47,22 @@ counterexamples: A = 0x000001, B = 0x000040 and C = 0x001041 in set 1, and
 D = 0x000041 in set 0. A's only switch ends with a ground stamp on node 0, so
 the engine's first pivot read has to wait for that last stamp update.
 
+The bench also builds and inverts matrices itself, by the specification's
+rules, and at start-up it must reproduce all 28 tables of the files bit for
+bit, pivot-fault flag included. It then derives two tables that the files do
+not hold. The first is a second faulting state in set 1, the first state
+made of switch 23 and normal switches that faults there (0x800021). The
+second is the fallback inverse of a base whose last pivot is negative.
+Switch 23 grounds node 15 through -4.0, and adding the same value to base
+word 135, G(15, 15), makes the fallback build fault.
+
 How the bench checks
 ====================
 
 The bench configures the design only through the ring, as software would: it
 waits for the post-reset flush to end, writes all 232 words, sets the output
-shift, flushes and issues a fallback build. A top-segment command is its upper
+shift, flushes, clears status and commands a fallback build, and it reads
+pivot fault once fallback ready is set. A top-segment command is its upper
 43 bits shifted in and a ``ring_update`` pulse. Bulk writes go back to back
 while the engine is idle, because the 43 shifts of the next command take
 longer than a handshake, and a status read at the end shows that no update was
@@ -106,6 +116,13 @@ Flushes and fallback builds have checks of their own:
 * a missing step taken in the first cycle after a fallback build is solved
   from the new fallback inverse.
 
+A miss that starts a rebuild is looked up in the bench's own inversion of
+the words that it has written to the stamp SRAM. If that rebuild meets a
+pivot at or below zero, every step on its state must miss, and once it has
+ended (seen as engine busy clear, or surely by 8,000 cycles) its way is
+invalid and no rebuild may start until a flush. The rebuild count must not
+move, and stamps changed and pivot fault must read 1.
+
 Misses are checked against the fallback inverse of the last build that has
 ended. The bench knows which base each commanded build reads and moves to its
 inverse when ``me_ready`` rises after a low of more than 1,000 cycles. Two
@@ -121,14 +138,18 @@ traffic is quiet.
 Runs
 ====
 
-Each run brings the design up from reset as above. The workload run applies
-``ring_clk`` at 40 ns, the others at 20 ns to shorten configuration. Together
-they simulate about 7.7 ms and take 7 to 15 s of wall time at four lanes,
-depending on the load of the machine. The same runs also pass
-with ``MAC_LANES`` at 2 and 8.
+Each test brings the design up from reset as above. ``signoff`` allows at
+most twelve runs, so a run can name several tests separated by commas
+(``+test=ring_reset,update_traffic``), and they run one after the other in
+one simulation. ring_reset and update_traffic run together, and so do the
+six discard tests. Every other test has a run of its own. The workload run
+applies ``ring_clk`` at 40 ns, the others at 20 ns to shorten configuration.
+Together they simulate about 11.8 ms, and at four lanes they took 23 s of
+wall time in our last run, on a machine busy with other jobs. All twelve
+runs also pass with ``MAC_LANES`` at 2 and 8, built as below.
 
 ================  ==========================================================  ============
-Run               Stimulus and checks                                         Covers
+Test              Stimulus and checks                                         Covers
 ================  ==========================================================  ============
 workload          Two states are built, one step measures latency without     R1, R2,
                   contention, then 160 hits with ``me_valid`` and             throughput
@@ -185,6 +206,7 @@ mailbox_reset     A ring reset just after the core took a fallback build (it  R4
 update_traffic    Set-shift commands, codes 0, 6 and 7, a ring reset, and     R5
                   capture with update at one edge, all under traffic with
                   random ``ob_ready``. Steps in flight keep their shift.
+                  Runs after ring_reset in the same simulation.
 flush_stamps      A flush in mid rebuild (it never validates and is not       flush,
                   counted, the state misses until rebuilt again), a stamp     stamps
                   write during a rebuild (that rebuild uses the old words),   changed,
@@ -219,11 +241,49 @@ mixed_random      Random states, currents, gaps and ``ob_ready``, with        ge
                   off so that every outcome is fixed.
 extremes          Build saturation, coefficient saturation and a negative     saturation,
                   pivot, with output shifts 0, 31 and 12 and full-scale       pivot fault,
-                  currents. 1,040 steps that saturate all four partitions at  saturation
-                  shift 0 carry every saturation count past 1,024. Checks     count past
-                  the sticky pivot fault and its clearing, the partitions'    1,024
-                  saturation counts, and a flush during a fallback build
-                  (both complete).
+                  currents. The negative-pivot state's rebuild is discarded,  saturation
+                  so its steps are solved from slot 0. 1,040 steps that       count past
+                  saturate all four partitions at shift 0 carry every         1,024
+                  saturation count past 1,024. Checks the sticky pivot fault
+                  and its clearing, the partitions' saturation counts, and a
+                  flush during a fallback build (both complete).
+discard           B in way 0 and A in way 1 of set 1, with the LRU bit at     discarded
+                  way 0. The second faulting state replaces B and is          rebuild,
+                  discarded while steps on it and on A alternate: it never    stamps
+                  hits, A keeps hitting, and the rebuild count does not       changed
+                  change. Then B, C and the faulting state miss and start
+                  nothing. After a flush and clear status, C is rebuilt into
+                  the discarded way and B into the other, and both hit.
+discard_race      Steps on the second faulting state at full rate across its  discarded
+                  discarding tag write, over 16 rebuilds with the stream      rebuild,
+                  starting one cycle later after each miss, so the write      protocol
+                  lands at every edge of some step, 0 to 5 included. Every    models
+                  step must miss, and no rebuild starts after the discard.
+discard_pair      The pivot-fault state (set 32) and the second faulting      discarded
+                  state (set 1) stepped in turn. The first miss is            rebuild
+                  discarded, and four status reads under the same traffic
+                  show the engine idle. After a flush the other state comes
+                  first, with the same result.
+discard_clear     A discard, then a flush alone. The next rebuild validates   fault of the
+                  with the sticky pivot fault still set. Clear status clears  rebuild, not
+                  it, and the rebuild after that validates too.               the sticky
+                                                                              flag
+discard_resets    A faulted rebuild cut by a flush 1,500 cycles in, and by    discard with
+                  one 250 cycles before a rebuild of A gives its first hit    flush, core
+                  (after the last pivot). Stamps changed reads 0 and a good   reset and
+                  rebuild follows each. Two ring resets at the same points    ring reset,
+                  under traffic change nothing, and the rebuild is            start-up
+                  discarded as usual. A core reset at the late point under
+                  traffic, with a step on A offered from the first cycle
+                  after it. Nothing is taken before the recovery, pivot
+                  fault reads 0 after it, and A's rebuild validates.
+discard_fallback  Start-up on a base whose last pivot is negative. The        fallback
+                  fallback build completes, fallback ready and pivot fault    build with a
+                  are set and stamps changed is clear, misses are checked     pivot fault,
+                  against that slot 0, and the first miss's rebuild on the    start-up
+                  same base is discarded. The original base then goes back    order
+                  by a stamp write, flush, clear status and fallback build,
+                  pivot fault reads 0, and a rebuild validates.
 ================  ==========================================================  ============
 
 Protocol model counterexamples
@@ -255,6 +315,11 @@ Validation before the last refill word   validate_race   Hits on B back to back 
 Fallback ready before every word         flush_stamps    A missing step in the first cycle after
                                                          each fallback build, checked against
                                                          the new fallback inverse
+Faulted rebuild validated                discard_race    Steps on a faulting state with its
+                                                         discarding write at every edge of some
+                                                         step. Each misses and nothing starts.
+                                                         In discard, a state cached before the
+                                                         fault keeps hitting.
 Fallback build without the drain         flush_stamps    Steps that all miss before and after
                                                          each build, one in flight at the first
                                                          command, each showing exactly the old
@@ -269,7 +334,9 @@ state.
 
 The tracker in the bench is exact only while the test knows whether a rebuild
 has ended, so a run that offers a missing state more than 3,000 cycles after a
-rebuild started fails as a bench fault rather than guessing.
+rebuild started fails as a bench fault rather than guessing. A rebuild that
+will fault holds rebuilds off in the tracker from its start, because no other
+rebuild can start before the flush that must follow it.
 
 Lane counts
 ===========
@@ -285,9 +352,16 @@ Mutants
 =======
 
 ``signoff`` draws 30 mutants over all modules and 20 in control logic, and a
-mutant is caught when some run fails. With the runs above the top's default
-draw catches 28 of 30 and 20 of 20, and its draw of ``--seed 2`` catches 27
-of 30 and 19 of 20. The partition's own draw catches 27 of 30 and 18 of 20.
+mutant is caught when some run fails. With the runs above, on the RTL of
+release 1.2, the top's default draw catches 28 of 30 and 20 of 20, and its
+draw of ``--seed 2`` catches 27 of 30 and 19 of 20. The partition's own draw
+catches 27 of 30 and 18 of 20. These are the figures of release 1.1, with
+the same survivors.
+
+No drawn mutant touches the valid bit that the lookup's bypass takes from
+the engine's tag write. We tried one by hand on a copy of the RTL, a bypass
+that ignores that bit, so that a discarding write looks like a validating
+one. discard_race fails at two of its 16 phases, and discard passes.
 
 Top level
 ---------
@@ -398,7 +472,12 @@ Not covered
 ===========
 
 ``ob_voltage`` and ``ob_hit`` are not checked while ``ob_valid`` is low, and
-the scan ports are held inactive. The partitions are tested only where they
+the scan ports are held inactive. The set's LRU bit after a discard cannot be
+seen at the ports, because no rebuild can start before the flush and the
+flush clears every LRU bit. The refill words of a discarded rebuild go to a
+slot that no step reads, so they are not checked either. A fallback build
+command during a faulted rebuild, and a flush in the cycle of the tag write
+that ends a discarded rebuild, are not applied. The partitions are tested only where they
 stand, so their pins see only what the top drives. Request fields that change
 between starts and refill words less than four cycles apart to one partition
 are never applied. A ring reset before the core's first synchronizer stage has
