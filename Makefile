@@ -335,17 +335,21 @@ signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atr
 # gates over the ratio of 200 with their instances, and fails on one over 220,
 # the most that may stand. The top takes about ten minutes.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_STRICT := $(OUT_ROOT)/antenna_strict
-ANTENNA_DB_solve_part := $(LAYOUT_solve_part)/final.odb
-ANTENNA_DB_atria_ics := $(LAYOUT_atria_ics)/final.odb $(LAYOUT_solve_part)/final.odb
+ANTENNA_STRICT ?= $(OUT_ROOT)/antenna_strict
+ANTENNA_LEVELS ?= solve_part atria_ics
+ANTENNA_GDS_solve_part ?= $(OUT_ROOT)/solve_part/final.gds
+ANTENNA_GDS_atria_ics ?= $(OUT_ROOT)/atria_ics/final.gds
+ANTENNA_DB_solve_part ?= $(LAYOUT_solve_part)/final.odb
+ANTENNA_DB_atria_ics ?= $(LAYOUT_atria_ics)/final.odb $(LAYOUT_solve_part)/final.odb
 .PHONY: antenna-strict
-antenna-strict: $(OUT_ROOT)/solve_part/final.gds $(OUT_ROOT)/atria_ics/final.gds
+antenna-strict: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_GDS_$(level)))
 	@mkdir -p $(ANTENNA_STRICT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
 	@status=0; \
-	for level in solve_part atria_ics; do \
-		klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $(OUT_ROOT))/$$level/final.gds -rd topcell=$$level \
+	for level in $(ANTENNA_LEVELS); do \
+		gds=$(abspath $(ANTENNA_GDS_solve_part)); [ $$level = atria_ics ] && gds=$(abspath $(ANTENNA_GDS_atria_ics)); \
+		klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$$gds -rd topcell=$$level \
 			-rd report=$(abspath $(ANTENNA_STRICT))/$$level.lyrdb > $(ANTENNA_STRICT)/$$level.log 2>&1 || { tail -5 $(ANTENNA_STRICT)/$$level.log; exit 1; }; \
 		dbs="$(ANTENNA_DB_solve_part)"; [ $$level = atria_ics ] && dbs="$(ANTENNA_DB_atria_ics)"; \
 		echo "$$level:"; \

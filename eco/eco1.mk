@@ -7,7 +7,7 @@ ECO1_BASE := $(LAYOUT_atria_ics)/final.odb
 ECO1_ENV = $(atria_ics_ENV) ECO_DIR=$(ECO1) ECO_OUT=$(ECO1) USED_SPARES=eco/eco1_spares.txt
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-.PHONY: eco1-source eco1 signoff-eco1 ci-signoff-eco1 eco1-checks
+.PHONY: eco1-source eco1 signoff-eco1 ci-signoff-eco1 eco1-checks antenna-strict-eco1
 eco1-source: $(ECO1_SRC)/design.json
 eco1: $(ECO1)/final.gds $(ECO1)/changes.txt
 
@@ -71,3 +71,8 @@ eco1-checks:
 # CI: the patched bench, coverage and mutants
 ci-signoff-eco1: $(ECO1_SRC)/design.json
 	$(SIGNOFF) signoff/atria_ics_eco1.toml --only design,bench,coverage,mutants --out $(CI_OUT)/atria_ics_eco1
+
+# The strict antenna reading on the ECO'd top's GDS
+antenna-strict-eco1: $(ECO1)/final.gds
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_LEVELS=atria_ics ANTENNA_STRICT=$(ECO1)/antenna_strict \
+		ANTENNA_GDS_atria_ics=$(ECO1)/final.gds ANTENNA_DB_atria_ics="$(ECO1)/final.odb $(LAYOUT_solve_part)/final.odb"

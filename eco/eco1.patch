@@ -494,7 +494,7 @@ index 2fd7ada..5922cef 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/atria_tb.sv b/tb/atria_tb.sv
-index b8b6100..89203ad 100644
+index b8b6100..b085e9b 100644
 --- a/tb/atria_tb.sv
 +++ b/tb/atria_tb.sv
 @@ -66,10 +66,13 @@ module atria_tb;
@@ -1004,7 +1004,7 @@ index b8b6100..89203ad 100644
 +  task automatic run_discard_resets();
 +    longint late;
 +    longint start;
-+    int flush_lead = int'($ceil(44.0 * ring_period / clk_period));
++    int command_cycles = int'($ceil(44.0 * ring_period / clk_period));
 +    bring_up();
 +    build(T_RACE_A);
 +    late = rebuild_cycles - 250;
@@ -1016,7 +1016,7 @@ index b8b6100..89203ad 100644
 +      if (!building || !build_faults)
 +        fail("bench: no faulting rebuild to flush");
 +      start = build_start;
-+      while (cycle < start + (variant == 0 ? 1500 : late) - flush_lead)
++      while (cycle < start + (variant == 0 ? 1500 : late) - command_cycles)
 +        @(negedge clk);
 +      flush();
 +      settle_engine();
@@ -1317,3 +1317,20 @@ index e77681e..8da57b9 100644
 +  endfunction
 +
  endpackage
+diff --git a/tb/run_lanes.py b/tb/run_lanes.py
+index efcf3ac..41cf913 100644
+--- a/tb/run_lanes.py
++++ b/tb/run_lanes.py
+@@ -43,9 +43,9 @@ def build(rtl, work, threads):
+     sources = [rtl / "ics_pkg.sv"] + sorted(p for p in rtl.glob("*.sv") if p.name != "ics_pkg.sv")
+     sources += [kit / name for name in SRAM_MODELS]
+     sources += [ROOT / name for name in BENCH_FILES]
+-    # The bench's main process becomes one C++ function of 100,000 lines,
+-    # which takes 8 minutes at -O1 and under one at -O0, and the workload
+-    # runs in seconds either way
++    # Each test of the bench becomes a C++ coroutine of at most 36,000 lines,
++    # which -O0 builds in about three minutes on one thread, and the
++    # workload runs in seconds either way
+     command = [
+         "verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "atria_tb",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "+define+FUNCTIONAL", "--timescale", "1ns/1ps",
