@@ -28,3 +28,8 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The 29 nets whose pins changed and 10 neighbours that the router moved
+[[goal]]
+figure = "nets_rerouted"
+max = 39
