@@ -17,6 +17,24 @@ atria_ics,solve_latency_over_mac_cycles,11
 atria_ics,synth_cells,14873
 atria_ics,timed_endpoints,18465
 atria_ics,wire_length_um,2.92653e+06
+atria_ics_eco1,bench_mac_lanes,4
+atria_ics_eco1,bench_solve_interval_cycles,16
+atria_ics_eco1,bench_solve_latency_cycles,27
+atria_ics_eco1,cell_area_um2,463351
+atria_ics_eco1,core_area_um2,8.40825e+06
+atria_ics_eco1,die_area_um2,8.45804e+06
+atria_ics_eco1,excepted_endpoints,1762
+atria_ics_eco1,exceptions,8
+atria_ics_eco1,hold_slack_ns,0.0632
+atria_ics_eco1,max_delays_ns,8.695
+atria_ics_eco1,period_ns,8.695
+atria_ics_eco1,power_mw,38.421
+atria_ics_eco1,setup_slack_ns,0.294667
+atria_ics_eco1,solve_interval_times_lanes,64
+atria_ics_eco1,solve_latency_over_mac_cycles,11
+atria_ics_eco1,synth_cells,14949
+atria_ics_eco1,timed_endpoints,18469
+atria_ics_eco1,wire_length_um,2.93017e+06
 solve_part,bench_mac_lanes,4
 solve_part,bench_solve_interval_cycles,16
 solve_part,bench_solve_latency_cycles,27
