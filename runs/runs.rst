@@ -362,3 +362,91 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - skew 0.539 ns, insertion 2.728 ns
      - Release 1.1
+   * - rebuild-1.1-b
+     - 1a796b8 (``v1.1``), this machine
+     - both
+     - ``make signoff THREADS=8 RECORD=1`` from an empty build: SIGNOFF PASS at both levels, own checks pass; parts from the release at the partition's place.odb (41c7b0dc), exactly as on the other machine
+     - +0.368 (top)
+     - 0
+     - +0.072 (top)
+     - 0
+     - 0
+     - flat +0.409 ns, clock insertion 2.950 ns, skew 0.587 ns
+     - Release 1.1 rebuilt as the ECO's base
+   * - split-1
+     - 6a7cf9d (mirroring in a run of its own)
+     - both
+     - ``make gds-atria_ics THREADS=8`` from an empty build: equal to the release through cts.odb at both levels, and in every GDS, view and netlist; databases differ in bytes from grt.odb on
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1 rebuilt as the ECO's base
+   * - eco1-dev-1
+     - 15f8618 (ECO script), on split-1
+     - ``atria_ics``
+     - ECO by hand and its sign-off: 0 routing and 0 antenna violations, 9 masks; all checks pass but ``frozen`` (the used flop on the clock tree, then excepted) and ``lvs`` (no partition sign-off in that build); stopped in the kit's extra DRC rules
+     - +0.295
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - strict antenna 4 over 200, none over 220
+     - Release 1.2
+   * - signoff-solve_part-10
+     - 0ad7b7f, ECO files at 612c29a (release 1.2's run of record)
+     - ``solve_part``
+     - ``make signoff THREADS=8 RECORD=1`` from an empty build: SIGNOFF PASS; views and GDS equal release 1.1's
+     - +0.515
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 261,280 um2 cells, 54.1%, 144 spares
+     - Release 1.2
+   * - signoff-atria_ics-8
+     - same run
+     - ``atria_ics``
+     - release 1.1's top rebuilt, whole sign-off: SIGNOFF PASS; GDS and netlist equal release 1.1's
+     - +0.300
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 463,351 um2 cells, IR 0.485%
+     - Release 1.2
+   * - flat-8
+     - same run
+     - both
+     - own checks on release 1.1's top: all pass
+     - +0.366
+     - 0
+     - +0.058
+     - 
+     - 
+     - skew 0.539 ns, insertion 2.728 ns
+     - Release 1.2
+   * - signoff-atria_ics_eco1-1
+     - same run
+     - ``atria_ics`` (ECO)
+     - base check open (databases only), ECO, whole sign-off on signoff/atria_ics_eco1.toml: SIGNOFF PASS, 30 checks, ``equiv`` with the patched RTL, ``frozen`` with 0 cells changed and 39 nets rerouted
+     - +0.295
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 463,351 um2 cells, IR 0.484%, 12 spares used, 9 masks changed; strict antenna 4 over 200, none over 220
+     - Release 1.2
+   * - flat-eco1-1
+     - same run
+     - both (ECO'd top)
+     - own checks on the ECO'd top with the used-spare list: all pass
+     - +0.361
+     - 0
+     - +0.058
+     - 
+     - 
+     - skew 0.539 ns, insertion 2.728 ns, 9,218 flops with the used one
+     - Release 1.2
