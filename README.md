@@ -93,7 +93,10 @@ to run, so each level's databases differ from the release's in their bytes
 from grt.odb on while every GDS, view and netlist equals the release's. That
 difference stands in signoff/pending under `base_check`, which lets the ECO
 go on only while the GDS, views and netlists are the release's (record
-"Release 1.1 rebuilt as the ECO's base"). To build release 1.1 itself,
+"Release 1.1 rebuilt as the ECO's base"). By the strict reading of the
+release's list, release 1.2 is therefore not yet on the released base: its
+base has the release's masks, views and netlists, but not its database
+files byte for byte. To build release 1.1 itself,
 check out `v1.1` and run `make signoff THREADS=8 RECORD=1` with `build/`
 empty, and compare build/checksums.txt with runs/release-1.1/checksums.txt.
 
