@@ -7,7 +7,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 OUT_ROOT ?= build
-CLOCK_PERIOD_PS := 8695
+CLOCK_PERIOD_PS := 8000
 
 export THREADS
 export FLOW_DIR := flow

@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "ring_clk",
@@ -79,13 +79,13 @@
       "+test=miss_hit_lru +ring_ns=20",
       "+test=backpressure +ring_ns=20",
       "+test=core_reset +ring_ns=20",
-      "+test=ring_reset +ring_ns=20",
+      "+test=ring_reset,update_traffic +ring_ns=20",
       "+test=mailbox_reset +ring_ns=20",
-      "+test=update_traffic +ring_ns=20",
       "+test=flush_stamps +ring_ns=20",
       "+test=validate_race +ring_ns=20",
       "+test=mixed_random +ring_ns=20 +seed=3",
-      "+test=extremes +ring_ns=20"
+      "+test=extremes +ring_ns=20",
+      "+test=discard,discard_race,discard_pair,discard_clear,discard_resets,discard_fallback +ring_ns=20"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,7 +8,7 @@ if {[info exists ::SIGNOFF_MODE]} {
     error "atria_ics.sdc: set SIGNOFF_MODE to func or shift"
 }
 switch -- $mode {
-    func { set core_period 8.695 }
+    func { set core_period 8.000 }
     shift { set core_period 40.0 }
     default { error "atria_ics.sdc: unknown mode $mode" }
 }
@@ -76,14 +76,14 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[6]}]
 # Both resets are asserted asynchronously and released through a synchronizer
 # of their own clock, so each is bounded to one core cycle instead of timed
 # against a clock. Hold against an asynchronous pin has no meaning.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 8.695
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 8.000
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings
 # The mailbox handshake and the status counts cross between the unrelated
 # clocks through two-flop synchronizers, with Gray-coded counts, so every bit
 # must arrive within one core cycle of the others. Hold has no meaning here.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 8.695
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 8.695
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 8.000
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 8.000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

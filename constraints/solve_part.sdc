@@ -8,7 +8,7 @@ if {[info exists ::SIGNOFF_MODE]} {
     error "solve_part.sdc: set SIGNOFF_MODE to func or shift"
 }
 switch -- $mode {
-    func { set core_period 8.695 }
+    func { set core_period 8.000 }
     shift { set core_period 40.0 }
     default { error "solve_part.sdc: unknown mode $mode" }
 }
@@ -46,7 +46,7 @@ set core [at_mean_arrival clk]
 set core_inputs [get_ports {sv_* rf_*}]
 set_input_delay {*}$core -max 5.5 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
-set_input_delay {*}$core -max 4.5 [get_ports rst_n]
+set_input_delay {*}$core -max 3.8 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_output_delay {*}$core -max 5.0 [get_ports rs_*]
 set_output_delay {*}$core -min 0.0 [get_ports rs_*]
@@ -73,5 +73,5 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[1]}]
 # The saturation count reaches ring_clk Gray coded through two-flop
 # synchronizers, so its bits must arrive within one core cycle of each other.
 # Hold between the unrelated clocks has no meaning.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 8.695
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 8.000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

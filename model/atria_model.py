@@ -183,6 +183,67 @@ def refill_words(coefs, slot):
     return words
 
 
+# Rebuilds, each run to its end before the next step
+
+class Cache:
+    """The tag store with the engine's flags and rebuild count."""
+
+    def __init__(self):
+        self.tags = TagStore()
+        self.reset()
+
+    def reset(self):
+        self.tags.flush()
+        self.latest = None
+        self.stamps_changed = True
+        self.pivot_fault = False
+        self.fallback_ready = False
+        self.rebuilds = 0
+
+    def write_stamp(self):
+        self.stamps_changed = True
+
+    def flush(self):
+        self.tags.flush()
+        self.latest = None
+        self.stamps_changed = False
+
+    def clear_status(self):
+        self.pivot_fault = False
+
+    def fallback_build(self, words):
+        coefs, fault = inverse_coefficients(words, 0)
+        self.pivot_fault |= fault
+        self.fallback_ready = True
+        return refill_words(coefs, 0)
+
+    def rebuild(self, words, state):
+        """Rebuilds a missed state and returns its refill words, or None if
+        no rebuild starts."""
+        if self.stamps_changed or state == self.latest:
+            return None
+        set_index, way = self.tags.victim(state)
+        self.tags.invalidate(set_index, way)
+        self.latest = state
+        coefs, fault = inverse_coefficients(words, state)
+        self.pivot_fault |= fault
+
+        # A faulted rebuild is discarded. Its words still go out, but the way
+        # stays invalid and the LRU bit is not written.
+        if fault:
+            self.stamps_changed = True
+        else:
+            self.tags.validate(set_index, way, state)
+            self.rebuilds += 1
+        return refill_words(coefs, slot_of(set_index, way))
+
+    def step(self, words, state):
+        hit, slot = self.tags.lookup(state)
+        if not hit:
+            self.rebuild(words, state)
+        return hit, slot
+
+
 # Solve
 
 def solve(coefs, currents, shift):

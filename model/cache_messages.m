@@ -13,6 +13,7 @@ const
   COMPARE_BYPASS: true;
   LATEST_RULE: true;
   FALLBACK_DRAINS: true;
+  DISCARD_FAULTED: true;
 
 type
   -- three switch states that all hash to set 1
@@ -35,8 +36,9 @@ type
   tag_word: array [way_t] of way_entry;
 
   -- A slot counts as Junk unless every word of every partition holds one
-  -- inverse, since nothing may read it in between.
-  content_kind: enum {Junk, Fallback, Inverse};
+  -- inverse, since nothing may read it in between. Faulted is an inverse
+  -- built through a pivot at or below zero.
+  content_kind: enum {Junk, Fallback, Inverse, Faulted};
 
   content_t: record
     kind: content_kind;
@@ -86,6 +88,7 @@ var
     state: state_t;
     way: way_t;
     sent: sent_t;
+    fault: boolean;
   end;
   refill: record
     active: boolean;
@@ -98,6 +101,9 @@ var
   fallback_pending: boolean;
   fallback_ready: boolean;
   stamps_changed: boolean;
+
+  -- set by a discarded rebuild until the flush command, for the checks only
+  discarded: boolean;
 
 -- Functions
 
@@ -234,6 +240,7 @@ begin
   undefine engine.state;
   undefine engine.way;
   undefine engine.sent;
+  undefine engine.fault;
 end;
 
 procedure clear_refill();
@@ -313,6 +320,7 @@ begin
   fallback_pending := false;
   fallback_ready := false;
   stamps_changed := true;
+  discarded := false;
 end;
 
 -- Model engine and lookup
@@ -364,12 +372,17 @@ begin
 
   if hit then
     jobs[job_count].slot := slot_of(way);
+    assert bank[slot_of(way)].kind != Faulted
+           "hit on an inverse built through a non-positive pivot";
     assert holds(slot_of(way), s) & !unwritten(slot_of(way))
            "hit on a slot that is not completely written";
     cover !tags[way].valid "hit on a way invalidated after its tag read";
     lru := 1 - way;
   else
     jobs[job_count].slot := 0;
+    if discarded then
+      cover latest = s "miss on the discarded state";
+    endif;
     if may_start(s) then
       engine.phase := Invalidate;
       engine.state := s;
@@ -403,13 +416,19 @@ begin
   engine.phase := Guard;
 end;
 
+-- A faulted rebuild writes its way invalid again and leaves the LRU bit.
 rule "validating write"
   engine.phase = Validate
 ==>
 begin
-  tags[engine.way].valid := true;
-  tags[engine.way].state := engine.state;
-  lru := 1 - engine.way;
+  if DISCARD_FAULTED & engine.fault then
+    stamps_changed := true;
+    discarded := true;
+  else
+    tags[engine.way].valid := true;
+    tags[engine.way].state := engine.state;
+    lru := 1 - engine.way;
+  endif;
   if lookup.stage = Read then
     cover lookup.state = engine.state "validation between the tag read and the compare";
   endif;
@@ -448,12 +467,15 @@ begin
   engine.phase := Build;
 end;
 
-rule "rebuild computed"
-  engine.phase = Build
-==>
-begin
-  engine.phase := Refill;
-  engine.sent := 0;
+ruleset fault: boolean do
+  rule "rebuild computed"
+    engine.phase = Build
+  ==>
+  begin
+    engine.phase := Refill;
+    engine.sent := 0;
+    engine.fault := fault;
+  end;
 end;
 
 -- The engine spaces its words so that a word never meets a full buffer,
@@ -464,8 +486,13 @@ rule "send rebuild word"
 var
   data: content_t;
 begin
-  data.kind := Inverse;
-  data.state := engine.state;
+  if engine.fault then
+    data.kind := Faulted;
+    undefine data.state;
+  else
+    data.kind := Inverse;
+    data.state := engine.state;
+  endif;
   send_word(slot_of(engine.way), data);
   if engine.sent = PARTITIONS * WORDS then
     engine.phase := Drain;
@@ -603,6 +630,7 @@ begin
   lru := 0;
   undefine latest;
   stamps_changed := false;
+  discarded := false;
   cover miss_phase() & !buffers_empty() "flush cancels a rebuild with words in flight";
   if miss_phase() then
     for p: partition_t do
@@ -631,7 +659,10 @@ invariant "no rebuild during a flush"
   flush_running -> !miss_phase();
 
 invariant "latest rebuild state cached while the engine is idle"
-  engine.phase = Idle & !isundefined(latest) -> cached(latest);
+  engine.phase = Idle & !isundefined(latest) & !discarded -> cached(latest);
+
+invariant "no rebuild between a discard and the flush command"
+  discarded -> stamps_changed & !miss_phase();
 
 cover "guard waits for a solve"
   engine.phase = Guard & !guard_open();

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/model
 mkdir -p "$work"
 failures=0
+threads=${THREADS:-4}
 
 # run NAME MODEL RUMUR_OPTIONS EXPECTED [SED_EXPRESSION...]
 # EXPECTED is "pass" or the message of a check that must fail.
@@ -60,17 +61,17 @@ run() {
 }
 
 # Specified protocol
-run cache_messages cache_messages.m "--threads 4" pass
-run cache_messages_depth3 cache_messages.m "--threads 4" pass \
+run cache_messages cache_messages.m "--threads $threads" pass
+run cache_messages_depth3 cache_messages.m "--threads $threads" pass \
     's/^  OUT_DEPTH: 2;/  OUT_DEPTH: 3;/' '/^-- Progress$/,$d'
-run lookup_pipeline lookup_pipeline.m "--threads 4" pass
+run lookup_pipeline lookup_pipeline.m "--threads $threads" pass
 
 # One rule removed while the other still holds, which must still pass
-run messages_no_bypass cache_messages.m "--threads 4" pass \
+run messages_no_bypass cache_messages.m "--threads $threads" pass \
     's/^  COMPARE_BYPASS: true;/  COMPARE_BYPASS: false;/'
-run messages_no_latest cache_messages.m "--threads 4" pass \
+run messages_no_latest cache_messages.m "--threads $threads" pass \
     's/^  LATEST_RULE: true;/  LATEST_RULE: false;/'
-run pipeline_no_bypass lookup_pipeline.m "--threads 4" pass \
+run pipeline_no_bypass lookup_pipeline.m "--threads $threads" pass \
     's/^  COMPARE_BYPASS: true;/  COMPARE_BYPASS: false;/'
 
 # Broken variants, on one thread so that the first trace is a shortest one.
@@ -88,6 +89,9 @@ run messages_early_ready cache_messages.m "--threads 1" \
 run messages_no_drain cache_messages.m "--threads 1" \
     'refill write to a slot that a solve reads' \
     's/^  FALLBACK_DRAINS: true;/  FALLBACK_DRAINS: false;/'
+run messages_no_discard cache_messages.m "--threads 1" \
+    'hit on an inverse built through a non-positive pivot' \
+    's/^  DISCARD_FAULTED: true;/  DISCARD_FAULTED: false;/'
 run messages_no_bypass_no_latest cache_messages.m "--threads 1" \
     'no state in both ways' \
     's/^  COMPARE_BYPASS: true;/  COMPARE_BYPASS: false;/' \

@@ -148,6 +148,105 @@ def test_base_addresses():
     assert m.stamp_address(23, 3) == 231
 
 
+# Rebuilds
+
+FAULTED = 0x000001
+PARTNER = 0x000040
+
+
+def rebuild_words():
+    """Unit diagonal base. Switch 0 takes G(7, 7) to -1, switch 1 adds a
+    ground stamp on node 3, and switch 6 has no stamps."""
+    words = [0] * m.CONFIG_WORDS
+    for i in range(m.NODES):
+        words[m.base_address(i, i)] = ONE
+    words[m.stamp_address(0, 0)] = m.stamp_word(7, 7, (-2 * ONE) & 0xFFFFFF)
+    words[m.stamp_address(1, 0)] = m.stamp_word(3, 3, ONE)
+    return words
+
+
+def started_cache(words):
+    cache = m.Cache()
+    cache.flush()
+    cache.clear_status()
+    cache.fallback_build(words)
+    assert cache.fallback_ready and not cache.pivot_fault
+    return cache
+
+
+def test_rebuild_validates():
+    words = rebuild_words()
+    cache = started_cache(words)
+    assert cache.step(words, 0x000002) == (False, 0)
+    assert cache.rebuilds == 1
+    assert cache.tags.lru[2] == 1
+    assert cache.step(words, 0x000002) == (True, 4)
+
+
+def test_faulted_rebuild_is_discarded():
+    words = rebuild_words()
+    cache = started_cache(words)
+    assert m.hash_set(FAULTED) == m.hash_set(PARTNER) == 1
+    assert cache.tags.victim(FAULTED) == (1, 0)
+
+    # The words still go out, to a slot that no lookup can reach
+    coefs, fault = m.inverse_coefficients(words, FAULTED)
+    assert fault
+    assert cache.rebuild(words, FAULTED) == m.refill_words(coefs, 2)
+    assert cache.tags.valid[1] == [False, False]
+    assert cache.tags.lru[1] == 0
+    assert cache.rebuilds == 0
+    assert cache.pivot_fault and cache.stamps_changed
+
+    # Every later step misses and nothing is rebuilt until the flush command
+    assert cache.step(words, FAULTED) == (False, 0)
+    assert cache.step(words, PARTNER) == (False, 0)
+    assert cache.tags.valid[1] == [False, False]
+    assert cache.rebuild(words, 0x000002) is None
+    assert cache.rebuilds == 0
+
+
+def test_discard_leaves_the_other_way():
+    words = rebuild_words()
+    cache = started_cache(words)
+    cache.step(words, FAULTED)
+    cache.flush()
+    assert cache.pivot_fault
+    cache.clear_status()
+
+    # PARTNER takes way 0, so the next fault lands in way 1
+    assert cache.step(words, PARTNER) == (False, 0)
+    assert cache.tags.lru[1] == 1
+    assert cache.step(words, FAULTED) == (False, 0)
+    assert cache.pivot_fault and cache.stamps_changed
+    assert cache.tags.valid[1] == [True, False]
+    assert cache.tags.lru[1] == 1
+    assert cache.step(words, PARTNER) == (True, 2)
+    assert cache.rebuilds == 1
+
+
+def test_stamp_write_holds_rebuilds():
+    words = rebuild_words()
+    cache = started_cache(words)
+    cache.write_stamp()
+    assert cache.rebuild(words, 0x000002) is None
+    cache.flush()
+    assert cache.rebuild(words, 0x000002) is not None
+    assert cache.rebuilds == 1
+
+
+def test_faulted_fallback_completes():
+    words = rebuild_words()
+    words[m.base_address(7, 7)] = 0
+    cache = m.Cache()
+    cache.flush()
+    cache.fallback_build(words)
+    assert cache.fallback_ready and cache.pivot_fault
+    assert not cache.stamps_changed
+    cache.clear_status()
+    assert not cache.pivot_fault
+
+
 # Conversion and solve
 
 def test_coefficient_rounding_and_saturation():

@@ -3,7 +3,8 @@
 // stamps of the active switches into the work SRAM, then inverts in place, one
 // multiply-subtract per cycle, with the pivot row held in flip-flops. The rows
 // leave as Q4.12 refill words, and a miss rebuild invalidates its way first and
-// validates it once the last word is surely in every bank.
+// validates it once the last word is surely in every bank, unless a pivot came
+// out at or below zero.
 module gj_engine (
   input  logic        clk,
   input  logic        rst_n,
@@ -317,6 +318,26 @@ module gj_engine (
   assign stamp_last_update = (stamp_update == 2'd3) | ((stamp_update == 2'd0) & (node_a == node_b));
   assign stamp_word_done = (conductance == 24'd0) | (issue_fire & stamp_last_update);
 
+  // Fault of the current rebuild
+  logic reciprocal_fault;
+  logic validate_phase;
+  logic rebuild_fault;
+
+  assign validate_phase = phase == VALIDATE;
+
+  // The invalidating tag write clears it, so a fault left by a cancelled
+  // rebuild never reaches the next one. Faults of a fallback build are not
+  // counted, since that build always completes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_fault <= 1'b0;
+    end else if (tag_write_grant & ~validate_phase) begin
+      rebuild_fault <= 1'b0;
+    end else if (reciprocal_fault & ~fallback_build) begin
+      rebuild_fault <= 1'b1;
+    end
+  end
+
   // Control
   logic miss_running;
   logic cancel;
@@ -494,7 +515,7 @@ module gj_engine (
             if (tag_write_grant) begin
               phase <= IDLE;
               tag_request <= 1'b0;
-              rebuild_done <= 1'b1;
+              rebuild_done <= ~rebuild_fault;
             end
           end
 
@@ -507,27 +528,32 @@ module gj_engine (
   end
 
   // Tag port. A flush in the same cycle withdraws the request, so a cancelled
-  // rebuild never writes its tag.
+  // rebuild never writes its tag. A faulted rebuild writes its way invalid
+  // again instead of validating it, and the slot it refilled is never read.
   assign tag_write_request = tag_request & ~flush_start;
   assign tag_write_set = rebuild_set;
   assign tag_write_way = rebuild_way;
-  assign tag_write_valid = phase == VALIDATE;
+  assign tag_write_valid = validate_phase & ~rebuild_fault;
   assign tag_write_state = latest_state;
 
   // Status
   assign busy = (phase != IDLE) & (phase != DRAIN);
 
+  // A discard also stops rebuilds until the flush command, because stamps
+  // that gave a non-positive pivot are not trusted until software reloads them.
+  logic discard;
+
+  assign discard = validate_phase & tag_write_grant & rebuild_fault;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamps_changed <= 1'b1;
-    end else if (stamp_write_grant) begin
+    end else if (stamp_write_grant | discard) begin
       stamps_changed <= 1'b1;
     end else if (flush_start & flush_command) begin
       stamps_changed <= 1'b0;
     end
   end
-
-  logic reciprocal_fault;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,5 +1,5 @@
 # Atria-ICS top level
-include = ["signoff/atria_ics.limits.toml", "signoff/atria_ics_common.toml"]
+include = ["signoff/atria_ics.limits.toml", "signoff/grade_125mhz.limits.toml", "signoff/atria_ics_common.toml"]
 design = "design.json"
 patience = 4
 

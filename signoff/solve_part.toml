@@ -1,5 +1,5 @@
 # Atria-ICS solve partition
-include = "signoff/solve_part.limits.toml"
+include = ["signoff/solve_part.limits.toml", "signoff/grade_125mhz.limits.toml"]
 design = "designs/solve_part.json"
 patience = 2
 
@@ -24,7 +24,7 @@ input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "rs_*"

@@ -26,6 +26,7 @@ package atria_tb_pkg;
 
   // Vector files
   localparam int CONFIG_WORDS = 232;
+  localparam int STAMP_BASE = 136;
   localparam int TABLES = 28;
   localparam int CURRENTS = 56;
   localparam int SOLVE_CHECKS = 112;
@@ -60,6 +61,13 @@ package atria_tb_pkg;
   localparam int T_RACE_C = 26;
   localparam int T_RACE_D = 27;
 
+  // Tables that the bench derives with its own build and inversion: a
+  // second state whose last pivot is negative, in set 1 with the race
+  // states, and state 0 on a base whose last pivot is negative
+  localparam int T_SECOND_FAULT = TABLES;
+  localparam int T_FAULT_BASE = TABLES + 1;
+  localparam int ALL_TABLES = TABLES + 2;
+
   // Currents with a known use
   localparam int I_MAX = 48;
   localparam int I_MIN = 49;
@@ -91,6 +99,10 @@ package atria_tb_pkg;
 
   function automatic logic [5:0] hash_set(logic [23:0] state);
     return state[5:0] ^ state[11:6] ^ state[17:12] ^ state[23:18];
+  endfunction
+
+  function automatic int base_address(int i, int j);
+    return 16 * i - i * (i - 1) / 2 + (j - i);
   endfunction
 
 endpackage

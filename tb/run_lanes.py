@@ -43,9 +43,9 @@ def build(rtl, work, threads):
     sources = [rtl / "ics_pkg.sv"] + sorted(p for p in rtl.glob("*.sv") if p.name != "ics_pkg.sv")
     sources += [kit / name for name in SRAM_MODELS]
     sources += [ROOT / name for name in BENCH_FILES]
-    # The bench's main process becomes one C++ function of 100,000 lines,
-    # which takes 8 minutes at -O1 and under one at -O0, and the workload
-    # runs in seconds either way
+    # Each test of the bench becomes a C++ coroutine of at most 36,000 lines,
+    # which -O0 builds in about three minutes on one thread, and the
+    # workload runs in seconds either way
     command = [
         "verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "atria_tb",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "+define+FUNCTIONAL", "--timescale", "1ns/1ps",
