@@ -307,26 +307,28 @@ $(PART_FINAL)/solve_part.gds: $(OUT_ROOT)/solve_part/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Sign-off of every level from the checkout, the partition first. Every
-# run goes on when one before it fails. Release 1.1's top with the project's
-# own checks, and release 1.2's ECO on it with its own sign-off and checks,
-# then run side by side, the ECO's output kept in its log until the end.
-# RECORD=1 writes each level's figures to runs/signoff.csv. The checksum of
-# each stage's database goes to checksums.txt in the build, so that two
-# builds can be compared stage by stage.
+# Sign-off of every level from the checkout. The partition's sign-off runs
+# beside the top's flow as soon as its views are written, and the top's
+# sign-off and the project's own checks follow the top's GDS. Every run goes
+# on when one before it fails. RECORD=1 writes each level's figures to
+# runs/signoff.csv. The checksum of each stage's database goes to
+# checksums.txt in the build, so that two builds can be compared stage by
+# stage.
+PART_SIGNOFF_THREADS ?= 4
 .PHONY: signoff
-signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds gds-atria_ics
+signoff: gds-solve_part $(PART_FINAL_VIEWS) $(PART_FINAL)/solve_part.gds
 	@status=0; \
-	rm -f $(OUT_ROOT)/signoff-eco1.failed; \
+	rm -f $(OUT_ROOT)/signoff-solve_part.failed; \
+	{ signoff run signoff/solve_part.toml -j $(PART_SIGNOFF_THREADS) $(if $(RECORD),--record) \
+		--out $(OUT_ROOT)/signoff-solve_part > $(OUT_ROOT)/signoff-solve_part.log 2>&1 \
+		|| touch $(OUT_ROOT)/signoff-solve_part.failed; } & \
+	$(MAKE) --no-print-directory gds-atria_ics || status=1; \
 	$(PYTHON) scripts/stage_checksums.py $(OUT_ROOT) --out $(OUT_ROOT)/checksums.txt || status=1; \
-	signoff run signoff/solve_part.toml -j $(THREADS) $(if $(RECORD),--record) --out $(OUT_ROOT)/signoff-solve_part || status=1; \
-	{ $(MAKE) --no-print-directory signoff-eco1 > $(OUT_ROOT)/signoff-eco1.log 2>&1 \
-		|| touch $(OUT_ROOT)/signoff-eco1.failed; } & \
+	wait; \
+	echo "solve_part, from $(OUT_ROOT)/signoff-solve_part.log:"; tail -60 $(OUT_ROOT)/signoff-solve_part.log; \
+	if [ -e $(OUT_ROOT)/signoff-solve_part.failed ]; then status=1; fi; \
 	signoff run signoff/atria_ics.toml -j $(THREADS) $(if $(RECORD),--record) --out $(OUT_ROOT)/signoff-atria_ics || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
-	wait; \
-	echo "release 1.2's ECO, from $(OUT_ROOT)/signoff-eco1.log:"; cat $(OUT_ROOT)/signoff-eco1.log; \
-	if [ -e $(OUT_ROOT)/signoff-eco1.failed ]; then status=1; fi; \
 	exit $$status
 
 # The kit's antenna deck made stricter, so that a driver or diode joined only
@@ -370,4 +372,3 @@ pictures: $(LAYOUT_solve_part)/final.odb $(LAYOUT_atria_ics)/final.odb
 
 include ci.mk
 -include scripts/checks.mk
-include eco/eco1.mk

@@ -5,11 +5,10 @@ CI_OUT := $(OUT_ROOT)/ci
 
 .PHONY: ci ci-signoff ci-signoff-part ci-early ci-early-solve_part ci-early-atria_ics bench lanes model model-test lint
 
-# The test command: bench, mutants and lock at both levels, the patched
-# bench of release 1.2's ECO with its coverage and mutants, model tests,
+# The test command: bench, mutants and lock at both levels, model tests,
 # the partition through placement with its checks, the diode-join check's
 # cases, early constraint checks
-ci: ci-signoff ci-signoff-part ci-signoff-eco1 model-test lint ci-flow diode-joins-cases ci-early lanes
+ci: ci-signoff ci-signoff-part model-test lint ci-flow diode-joins-cases ci-early lanes
 	@echo "CI PASS"
 
 ci-signoff:
@@ -56,20 +55,10 @@ model:
 HANDOFF := $(OUT_ROOT)/handoff
 HANDOFF_LOGS := $(OUT_ROOT)/handoff_logs
 
-# The top handed off: release 1.1's layout, or with HANDOFF_TOP=eco1 the
-# layout of release 1.2's metal-only ECO, with its sign-off and checks
-HANDOFF_TOP ?= atria_ics
-ifeq ($(HANDOFF_TOP),eco1)
-TOP_LAYOUT := $(OUT_ROOT)/eco1
-TOP_GDS := $(OUT_ROOT)/eco1/final.gds
-TOP_SIGNOFF := $(OUT_ROOT)/signoff-atria_ics_eco1
-TOP_CHECKS := $(OUT_ROOT)/eco1/checks
-else
 TOP_LAYOUT := $(LAYOUT_atria_ics)
 TOP_GDS := $(OUT_ROOT)/atria_ics/final.gds
 TOP_SIGNOFF := $(OUT_ROOT)/signoff-atria_ics
 TOP_CHECKS := $(OUT_ROOT)/checks
-endif
 TOP_FINAL := $(TOP_LAYOUT)/final
 TOP_FINAL_VIEWS := $(addprefix $(TOP_FINAL)/atria_ics,.lef _slow.lib _typ.lib _fast.lib)
 

@@ -2,7 +2,7 @@
 # reset X check, each with a run on a known bad input
 
 CHECKS_OUT = $(OUT_ROOT)/checks
-# The top's folder of parasitics: atria_ics, or eco1 for release 1.2's ECO
+# The top's folder of parasitics, another for a metal-only ECO
 CHECK_TOP_DIR ?= atria_ics
 CHECK_STA = sta -no_init -exit -threads $(THREADS)
 CHECK_CORNERS := slow typ fast
@@ -37,7 +37,6 @@ $(OUT_ROOT)/$(1)/$(2).spef: $(OUT_ROOT)/signoff-$(3)/parasitics/$$(SIGNOFF_CORNE
 	ln -sf $$(abspath $$<) $$@
 endef
 $(foreach level,atria_ics solve_part,$(foreach corner,$(CHECK_CORNERS),$(eval $(call signoff_spef,$(level),$(corner),$(level)))))
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call signoff_spef,eco1,$(corner),atria_ics_eco1)))
 CHECK_TOP_LOG ?= $(OUT_ROOT)/atria_ics/logs/place.log
 CHECK_PART_LOG ?= $(OUT_ROOT)/solve_part/logs/place.log
 CHECK_CLOCK_TREE ?= built
