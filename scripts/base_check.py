@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a build's stage databases to a released list of their checksums, in the list's order."""
+"""Holds a build's stage outputs to a released list, in the list's order: databases by layout fingerprint, other files by sha256."""
 
 import argparse
 import os
@@ -13,6 +13,10 @@ PARTS = ("whole", "instances", "connections", "wires")
 
 class Unreadable(Exception):
     pass
+
+
+def is_database(name):
+    return name.endswith(".odb")
 
 
 class StageList:
@@ -34,25 +38,70 @@ class StageList:
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
+            key = tuple(fields[:2])
             if len(fields) == 3 and re.fullmatch(r"[0-9a-f]{64}", fields[2]):
-                key = (fields[0], fields[1])
                 if key in self.sha:
                     raise Unreadable(f"{path}:{number}: {fields[0]} {fields[1]} is listed twice")
                 self.order.append(key)
                 self.sha[key] = fields[2]
             elif len(fields) == 7 and fields[2] == "fingerprint":
                 parts = dict(field.split("=", 1) for field in fields[3:] if "=" in field)
-                if sorted(parts) != sorted(PARTS):
+                if sorted(parts) != sorted(PARTS) or not is_database(fields[1]):
                     raise Unreadable(f"{path}:{number}: cannot read the fingerprint '{line}'")
-                self.fingerprint[(fields[0], fields[1])] = parts
+                if key in self.fingerprint:
+                    raise Unreadable(f"{path}:{number}: {fields[0]} {fields[1]} has two fingerprints")
+                self.fingerprint[key] = parts
             else:
                 raise Unreadable(f"{path}:{number}: cannot read the line '{line}'")
         if not self.order:
             raise Unreadable(f"{path} lists no checksum")
 
+        # The fingerprint lines follow the sha256 lines, which give the order
+        strays = [f"{level} {name}" for level, name in self.fingerprint if (level, name) not in self.sha]
+        if strays:
+            raise Unreadable(f"{path}: fingerprint without a checksum line: {', '.join(strays)}")
+
 
 def parse_fields(text):
     return dict(field.split("=", 1) for field in text.split()[1:])
+
+
+def build_fingerprints(build, entries):
+    """Fingerprints of the build folder's databases among the entries, from one OpenROAD run."""
+    paths = {}
+    for level, name in entries:
+        path = os.path.join(build, level, name)
+        if is_database(name) and os.path.isfile(path):
+            paths[(level, name)] = path
+    found = fingerprints(list(paths.values()))
+    return {key: parse_fields(found[path]) for key, path in paths.items()}
+
+
+def judge(reference, build, key, in_folder, prints):
+    """The state of one entry and, where it is not the same, why."""
+    level, name = key
+    path = os.path.join(build, level, name) if in_folder else None
+    if in_folder and not os.path.isfile(path):
+        return "missing", f"missing in {path}"
+    if not in_folder and key not in build.sha:
+        return "missing", f"missing in {build.path}"
+
+    if not is_database(name):
+        found = digest(path) if in_folder else build.sha[key]
+        return ("same", None) if found == reference.sha[key] else ("differs", "sha256 differs")
+
+    # A database's bytes change from run to run where its layout does not
+    # (the antenna diodes' pin access labels), so only its fingerprint counts
+    theirs = reference.fingerprint.get(key)
+    ours = prints.get(key) if in_folder else build.fingerprint.get(key)
+    if theirs is None:
+        return "unproven", f"{reference.path} holds no fingerprint of it"
+    if ours is None:
+        return "unproven", "the build has no fingerprint of it"
+    parts = [part for part in PARTS[1:] if theirs[part] != ours[part]]
+    if parts or theirs["whole"] != ours["whole"]:
+        return "differs", "fingerprint parts that differ: " + (", ".join(parts) or "whole")
+    return "same", None
 
 
 def compare(reference, build, upto):
@@ -61,68 +110,44 @@ def compare(reference, build, upto):
         raise Unreadable(f"{reference.path} does not list {upto[0]} {upto[1]}")
     entries = reference.order[:reference.order.index(upto) + 1]
     in_folder = isinstance(build, str)
+    prints = build_fingerprints(build, entries) if in_folder else {}
 
     lines = []
     states = []
+    reasons = []
     for level, name in entries:
-        if in_folder:
-            path = os.path.join(build, level, name)
-            found = digest(path) if os.path.isfile(path) else None
-        else:
-            found = build.sha.get((level, name))
-        if found is None:
-            state = "missing"
-        elif found == reference.sha[(level, name)]:
-            state = "same"
-        else:
-            state = "differs"
+        state, reason = judge(reference, build, (level, name), in_folder, prints)
+        kind = "fingerprint" if is_database(name) else "sha256"
+        line = f"  {state:<8} {level:<11} {name:<32} {kind}"
+        if reason and state != "missing":
+            line += f"  ({reason})"
+        lines.append(line)
         states.append(state)
-        lines.append(f"  {state:<8} {level:<11} {name}")
+        reasons.append(reason)
 
+    databases = sum(1 for _, name in entries if is_database(name))
+    summary = f"{databases} databases by fingerprint and {len(entries) - databases} files by sha256"
     failing = [index for index, state in enumerate(states) if state != "same"]
     if not failing:
-        return lines, None
-    count = f"({states.count('differs')} of {len(states)} entries differ, {states.count('missing')} missing)"
+        return lines, None, summary
 
+    count = (f"({states.count('differs')} of {len(states)} entries differ, {states.count('missing')} missing, "
+             f"{states.count('unproven')} without a fingerprint)")
     first = failing[0]
     level, name = entries[first]
-    where = f"{level} {name}"
-    if states[first] == "missing":
-        place = os.path.join(build, level, name) if in_folder else build.path
-        return lines, f"first difference at {where}, missing in {place} {count}"
-
-    # Fingerprint parts of the first entry that differs
-    theirs = reference.fingerprint.get((level, name))
-    ours = None
-    if theirs and in_folder and name.endswith(".odb"):
-        path = os.path.join(build, level, name)
-        ours = parse_fields(fingerprints([path])[path])
-    elif theirs and not in_folder:
-        ours = build.fingerprint.get((level, name))
-    if theirs and ours:
-        parts = [part for part in PARTS[1:] if theirs[part] != ours[part]]
-        detail = "fingerprint parts that differ: " + (", ".join(parts) if parts else "none, the layouts are the same")
-    elif theirs:
-        detail = "the build has no fingerprint of it"
-    else:
-        detail = f"{reference.path} holds no fingerprint of it"
-    lines[first] += f"  ({detail})"
-    return lines, f"first difference at {where}, {detail} {count}"
+    return lines, f"first difference at {level} {name}, {reasons[first]} {count}", summary
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="a build folder, or a list written by stage_checksums.py")
-    parser.add_argument("--list", default="runs/release-1.1/checksums.txt", help="the released list")
+    parser.add_argument("--list", default="runs/release-1.2/checksums.txt", help="the released list")
     parser.add_argument("--upto", default="atria_ics:final.gds", help="the last entry held, as LEVEL:FILE")
     parser.add_argument("--out", help="a file for the report, written also on failure")
-    parser.add_argument("--pending", help="the pending list, whose row 'base_check' may name the first "
-                        "stage that differs as LEVEL FILE; that difference is then reported open, not failed")
     args = parser.parse_args()
 
     report = [f"base check: {args.build} against {args.list} up to {args.upto}"]
     failure = None
-    reference = None
     try:
         level, _, name = args.upto.partition(":")
         if not name:
@@ -137,48 +162,15 @@ def main():
         report += [f"  list {line}" for line in reference.machine]
         if not isinstance(build, str):
             report += [f"  build {line}" for line in build.machine]
-        lines, failure = compare(reference, build, (level, name))
+        lines, failure, summary = compare(reference, build, (level, name))
         report += lines
-        held = len(lines)
     except (Unreadable, RuntimeError) as error:
         failure = str(error)
 
-    # A known difference, listed with its first stage, lets the ECO go on
-    listed = None
-    if args.pending:
-        try:
-            for line in open(args.pending):
-                fields = line.split()
-                if fields and fields[0] == "base_check":
-                    listed = " ".join(fields[1:])
-        except OSError as error:
-            failure = f"cannot read the pending list {args.pending}: {error.strerror}"
-    # The row names the first stage from which differences are known, as
-    # "first difference at LEVEL FILE"; a build that parts there or later is open
-    first = re.match(r"first difference at (\S+) (\S+),", failure or "")
-    known = re.match(r"first difference at (\S+) ([^\s,:;]+)", listed or "")
-    accepted = False
-    if failure and first and known and reference is not None:
-        order = reference.order
-        if (known.group(1), known.group(2)) in order and (first.group(1), first.group(2)) in order:
-            # Only databases may differ: every GDS, view and netlist must still equal the release's
-            others = [line.split()[1:3] for line in report if line.split()[:1] in (["differs"], ["missing"])
-                      and not line.split()[2].endswith(".odb")]
-            accepted = not others and \
-                order.index((first.group(1), first.group(2))) >= order.index((known.group(1), known.group(2)))
-        elif (known.group(1), known.group(2)) not in order:
-            failure = f"the row base_check in {args.pending} names {known.group(1)} {known.group(2)}, which the list lacks"
-    if accepted:
-        report.append(f"base check OPEN: {failure}; only databases differ, every GDS, view and netlist "
-                      f"equals the list's, and the difference is listed in {args.pending}")
-        failure = None
-    elif failure:
+    if failure:
         report.append(f"base check FAIL: {failure}")
     else:
-        report.append(f"base check PASS: {held} entries up to {level} {name} equal the list by sha256")
-        if listed:
-            report.append(f"base check note: the row base_check in {args.pending} names a difference that "
-                          "this build does not have, and should be removed")
+        report.append(f"base check PASS: every entry up to {level} {name} equals the list, {summary}")
     print("\n".join(report))
     if args.out:
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
