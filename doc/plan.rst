@@ -20,7 +20,9 @@ voltages 4N to 4N+3. The port tables, ring registers and the outcome of
 requests that meet on one resource are in the Atria-ICS interface
 specification.
 
-The core clock ``clk`` runs at 115 MHz (8.695 ns). The ring clock ``ring_clk``
+The core clock ``clk`` runs at up to 115 MHz (8.695 ns), the specification's
+longest period. Release 2.0 adds a grade at 125 MHz (8.000 ns), with the same
+behaviour at every port (see "The 125 MHz grade"). The ring clock ``ring_clk``
 runs at up to 25 MHz and is asynchronous to ``clk``.
 
 Normal operation
@@ -527,13 +529,13 @@ the mailbox).
 Clocks, scan and modes
 ======================
 
-============  ==========================================  ============
-Mode          Clocks                                      scan_en,
-                                                          scan_mode
-============  ==========================================  ============
-``func``      ``clk`` 115 MHz, ``ring_clk`` 25 MHz        0, 0
-``shift``     both at 25 MHz                              1, 1
-============  ==========================================  ============
+============  =============================================  ============
+Mode          Clocks                                         scan_en,
+                                                             scan_mode
+============  =============================================  ============
+``func``      ``clk`` 115 or 125 MHz, ``ring_clk`` 25 MHz    0, 0
+``shift``     both at 25 MHz                                 1, 1
+============  =============================================  ============
 
 Every level has mux-D scan. Chains hold one clock each and are stitched by
 placement. At a partition chain 0 holds the ``clk`` flip-flops and chain 1 the
@@ -844,3 +846,120 @@ stitched them. Every later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
 .. include:: budgets.rst
+
+The 125 MHz grade
+=================
+
+Release 2.0 adds a faster bin. It is the same block, with the same
+behaviour cycle for cycle at every port, laid out afresh and closed with
+``clk`` at 125 MHz (8.000 ns) at the slow corner, 1.08 V and 125 C.
+The specification's longest period stays 8.695 ns (115 MHz), and every
+other target stands as it is: the uncertainty, 5% OCV, hold at fast, the
+ring and scan shift at 25 MHz, the port budgets in ns, insertion and skew,
+utilization in the frozen outline, layers, IR drop, latency and throughput.
+The constraints of both levels, the design files and synthesis's delay
+target are at 8.000 ns. A layout that meets 8.000 ns meets 8.695 ns as
+well, so one sign-off run per level shows both bins. The maximum delays
+that bound the clock crossings and the resets equal one core period, so
+they are 8.000 ns in the grade.
+
+Setup window
+------------
+
+The period less the 0.26 ns setup uncertainty is what a path between two
+registers of one level has. A top-level port has that window less the
+budget that the neighbour takes outside.
+
+=====================================  ===========  ===========
+Path                                   At 8.695 ns  At 8.000 ns
+=====================================  ===========  ===========
+Setup window, register to register     8.435 ns     7.740 ns
+Top input after 3.5 ns outside         4.935 ns     4.240 ns
+Top output after 4.3 ns outside        4.135 ns     3.440 ns
+=====================================  ===========  ===========
+
+The top's budgets stay in ns, since the model engine's and the output
+block's delays do not shrink with our bin. The grade takes 0.695 ns from
+every path. Release 1.2 signs off at 8.695 ns with setup slack of
++0.295 ns at the top (run ``signoff-atria_ics_eco1-1``), +0.515 ns in the
+partition (``signoff-solve_part-10``) and +0.361 ns flat (``flat-eco1-1``),
+so about -0.400, -0.180 and -0.334 ns at 8.000 ns if every path kept its
+delay. The 2.0 layout has to win that back at its causes, without a
+multicycle or false path, without easing a budget and without a cycle of
+latency at any port. The work starts from a trial of the present flow at
+8.000 ns through the clock tree, which sorts the failing paths by class.
+
+SRAM reads
+----------
+
+Every SRAM read goes straight into a register, so what a read leaves is the
+setup window less the clock-to-output delay, late-derated by 5%. The delays
+are the kit's Liberty at the slow corner
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/MACRO_slow_1p08V_125C.lib``),
+the ``rising_edge`` arc from ``A_CLK`` to ``A_DOUT`` (and ``B_CLK`` to
+``B_DOUT`` of the two-port macro), read over the whole ``cell_rise`` table:
+seven input slews from 0.008 to 0.595 ns and six loads from 0.8 to 64 fF.
+The ``cell_fall`` table of each macro is about 0.11 to 0.14 ns faster.
+
+================  ===================================  ==============  ==============  ==============  ==============
+Use               Macro                                Clock to        With 5% late    Left at 8.695   Left at 8.000
+                                                       output
+================  ===================================  ==============  ==============  ==============  ==============
+bank              ``RM_IHPSG13_1P_512x64_c2_bm_bist``  6.417 to 6.725  6.737 to 7.062  1.374 to 1.698  0.679 to 1.003
+tag store         ``RM_IHPSG13_1P_64x64_c2_bm_bist``   5.152 to 5.464  5.410 to 5.738  2.697 to 3.025  2.002 to 2.330
+stamps and base   ``RM_IHPSG13_1P_256x32_c2_bm_bist``  5.126 to 5.435  5.383 to 5.707  2.728 to 3.052  2.033 to 2.357
+work, each port   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  5.255 to 5.567  5.518 to 5.846  2.590 to 2.917  1.895 to 2.222
+================  ===================================  ==============  ==============  ==============  ==============
+
+All figures are in ns. The time left still has to hold the wire to the
+register, the register's setup and any difference between the SRAM's clock
+and the register's.
+
+A bank read leaves 0.68 to 1.00 ns at 8.000 ns, and the low end is the
+table's corner with a slow clock edge and 64 fF on the output. Each bank's
+data output therefore goes straight into a register within about 150 um,
+with no logic between, and its load is kept low. The banks and their data
+registers stay balanced in the clock tree. The data register's only loads
+are the lanes' coefficient multiplexers into the product tree, which is the
+partition's worst class, so a later clock on that register would only move
+the deficit into the lanes. Where useful skew is spent, it goes to the lanes'
+product registers, and it can be at most the 0.261 ns that the skew cap
+leaves over the measured skew (0.8 - 0.539 ns, flat clock report of
+``flat-eco1-1``).
+
+The three small SRAMs leave 1.89 ns or more, the least being the work
+matrix's read at the table's corner. The stamp read passes a hold
+multiplexer of about 0.3 ns before its register, which is an estimate, so
+it keeps about 1.7 ns and still closes. The trial at 8.000 ns reads that
+path.
+
+Partition ports
+---------------
+
+The partition's port budgets are our own and are derived again for 8.000 ns
+in "Partition port budgets", so that on every path between a top register
+and a partition register the two levels' shares and the uncertainty add up
+to 8.000 ns at the measured clock arrivals. ``sv_*`` and ``rf_*`` keep
+5.5 ns in and ``rs_*`` 5.0 ns out, so the partition's side gives up the
+0.695 ns. ``rst_n`` goes from 4.5 to 3.8 ns in, so that the reset tree
+inside keeps its 3.94 ns. The ring and scan ports keep their budgets.
+
+Power and IR drop
+-----------------
+
+The power and the static IR drop of the 2.0 layout are estimates until its
+sign-off run measures them with the workload at 8.000 ns. We scale release
+1.2's figures at 115 MHz by 8.695 / 8.000 = 1.087. That counts the leakage
+as if it rose with the clock, so it reads a little high.
+
+=========================================  ===========  =============  =====  ============================
+Figure                                     At 8.695 ns  At 8.000 ns    Limit  Run of the 8.695 ns figure
+=========================================  ===========  =============  =====  ============================
+Power, top with its partitions, typical    38.42 mW     about 41.8 mW  none   ``signoff-atria_ics_eco1-1``
+Power, one partition, typical              5.76 mW      about 6.3 mW   none   ``signoff-solve_part-10``
+IR drop, top                               0.484%       about 0.53%    1.5%   ``signoff-atria_ics_eco1-1``
+IR drop, partition                         0.091%       about 0.10%    1.5%   ``signoff-solve_part-10``
+=========================================  ===========  =============  =====  ============================
+
+The top's 0.484% is 5.81 mV, which becomes about 6.3 mV. Both drops stay
+far inside their share of the 3% over both levels.
