@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a build's stage outputs to a released list, in the list's order: databases by layout fingerprint, other files by sha256."""
+"""Holds a build to a released stage list: databases by layout fingerprint, every other file by sha256."""
 
 import argparse
 import os
