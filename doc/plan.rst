@@ -879,7 +879,7 @@ Top output after 4.3 ns outside        4.135 ns     3.440 ns
 =====================================  ===========  ===========
 
 The top's budgets stay in ns, since the model engine's and the output
-block's delays do not shrink with our bin. The grade takes 0.695 ns from
+block's delays do not shrink with the bin. The grade takes 0.695 ns from
 every path. Release 1.2 signs off at 8.695 ns with setup slack of
 +0.295 ns at the top (run ``signoff-atria_ics_eco1-1``), +0.515 ns in the
 partition (``signoff-solve_part-10``) and +0.361 ns flat (``flat-eco1-1``),
