@@ -46,8 +46,9 @@ crosses the band to the farthest of four partitions and keeps the 1.8 ns it
 had. The reset cannot give up time inside, because its tree reaches every
 flop of the partition. With its old budget of 4.5 ns it would keep 3.24 ns,
 less than the 3.7 ns that the tree took in one trial. Its inside therefore
-stays at 3.94 ns, and its budget moves to 7.740 - 3.94 = 3.8 ns. That leaves the top 3.0 ns after the skew for
-the 2.8 ns from its synchronizer to the four pins.
+stays at 3.94 ns, and its budget moves to 7.740 - 3.94 = 3.8 ns. That
+leaves the top 3.0 ns after the skew for the 2.8 ns from its synchronizer
+to the four pins.
 
 ====================  ====  ===========  ===========  ===========  ================
 Ports                 Dir   Budget max   Budget min   Inside       Spare, top/part
