@@ -297,7 +297,7 @@ diode-joins-cases:
 # every entry through the top's GDS. It reads the build and never starts the
 # flow.
 BASE_BUILD ?= $(OUT_ROOT)
-BASE_LIST ?= runs/release-1.1/checksums.txt
+BASE_LIST ?= runs/release-1.2/checksums.txt
 BASE_UPTO ?= atria_ics:final.gds
 base-check:
 	@$(PYTHON) scripts/base_check.py --build $(BASE_BUILD) --list $(BASE_LIST) --upto $(BASE_UPTO) \
@@ -320,4 +320,19 @@ base-check-bad:
 	fi
 	@grep -q "FAIL: first difference at solve_part synth.v, missing in $(BASE_BAD)/empty/solve_part/synth.v" $(BASE_BAD)/empty.txt \
 		|| { cat $(BASE_BAD)/empty.txt; echo "base check missed the missing synth.v"; exit 1; }
-	@echo "base check failed the bad list at solve_part place.odb and the empty build at its synth.v, see $(BASE_BAD)"
+	@$(PYTHON) scripts/base_check.py --build tests/cases/base_check_bad/routed_bytes.txt \
+		--list tests/cases/base_check_bad/routed_release.txt --upto solve_part:final.gds --out $(BASE_BAD)/bytes.txt > /dev/null \
+		|| { cat $(BASE_BAD)/bytes.txt; echo "base check failed databases that differ in their bytes alone"; exit 1; }
+	@if $(PYTHON) scripts/base_check.py --build tests/cases/base_check_bad/routed_layout.txt \
+		--list tests/cases/base_check_bad/routed_release.txt --upto solve_part:final.gds --out $(BASE_BAD)/layout.txt > /dev/null; then \
+		cat $(BASE_BAD)/layout.txt; echo "base check passed a changed layout"; exit 1; \
+	fi
+	@grep -q "FAIL: first difference at solve_part grt.odb, fingerprint parts that differ: wires (" $(BASE_BAD)/layout.txt \
+		|| { cat $(BASE_BAD)/layout.txt; echo "base check missed the wires of solve_part grt.odb"; exit 1; }
+	@if $(PYTHON) scripts/base_check.py --build tests/cases/base_check_bad/routed_unprinted.txt \
+		--list tests/cases/base_check_bad/routed_release.txt --upto solve_part:final.gds --out $(BASE_BAD)/unprinted.txt > /dev/null; then \
+		cat $(BASE_BAD)/unprinted.txt; echo "base check passed a database without a fingerprint"; exit 1; \
+	fi
+	@grep -q "FAIL: first difference at solve_part grt.odb, the build has no fingerprint of it (" $(BASE_BAD)/unprinted.txt \
+		|| { cat $(BASE_BAD)/unprinted.txt; echo "base check missed the fingerprint that grt.odb lacks"; exit 1; }
+	@echo "base check failed the bad list at solve_part place.odb, the empty build at its synth.v, the changed wires and the missing fingerprint at solve_part grt.odb, and passed the databases that differ in bytes alone, see $(BASE_BAD)"
