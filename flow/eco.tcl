@@ -158,5 +158,19 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 place_delay_cells_at_srams
 
 eco_finish eco $eco_dir
+
+# Last repair on the ECO's own wires
+# The buffers and resized cells above were timed on nets with no wires yet.
+# The routed result is extracted again, and setup and hold are repaired once
+# more by sizing and hold buffers on real parasitics.
+eco_extract_again $eco_dir
+puts "eco: extracted again"
+report_worst_slack -max
+report_worst_slack -min
+eco_begin
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+place_delay_cells_at_srams
+eco_finish eco_last $eco_dir
 source $::env(FLOW_DIR)/spare_check.tcl
 check_spares eco

@@ -79,3 +79,28 @@ proc eco_finish {name out_dir} {
     write_def $out_dir/final.def
     write_verilog $out_dir/final.v
 }
+
+# Parasitics of the ECO's own routing, read back into every loaded corner
+# with the corner spread of eco_extract.tcl
+proc eco_extract_again {out_dir} {
+    global corner_names platform
+    array set scale {slow 1.12 typ 1.0 fast 0.88}
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $out_dir/routed.spef
+    foreach corner $corner_names {
+        set input [open $out_dir/routed.spef]
+        set output [open $out_dir/routed_$corner.spef w]
+        while {[gets $input line] >= 0} {
+            if {$line eq "*C_UNIT 1 PF"} {
+                set line "*C_UNIT $scale($corner) PF"
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        read_spef -corner $corner $out_dir/routed_$corner.spef
+        file delete $out_dir/routed_$corner.spef
+    }
+    file delete $out_dir/routed.spef
+}

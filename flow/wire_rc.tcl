@@ -34,3 +34,21 @@ foreach corner $corner_names {
     }
 }
 
+# Global-route estimates per layer, fitted to the sign-off extraction of
+# release 1.2's routed partition and top (run record "Wire estimates
+# calibrated"). Every routing layer reads 0.44 ohm/um and every via 20 ohm,
+# where the platform has 1.5 to 2.5 ohm/um on Metal2 and Metal3 and 2 ohm a
+# via, so long clock nets read late at global route. The fitted capacitances
+# are nominal here and scale with the corner as above.
+set layer_resistance 4.4e-4
+set via_resistance 2.0e-2
+array set layer_capacitance {Metal2 1.43e-4 Metal3 1.79e-4 Metal4 1.63e-4 Metal5 1.79e-4}
+foreach corner $corner_names {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        set_layer_rc -layer $layer -resistance $layer_resistance \
+            -capacitance [expr {$layer_capacitance($layer) * $capacitance_scale($corner)}] -corner $corner
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance $via_resistance -corner $corner
+    }
+}
