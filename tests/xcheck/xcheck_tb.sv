@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD = 8.695;
+  localparam real CLK_PERIOD = 8.0;
   localparam real RING_PERIOD = 40.0;
 
   int cycles = 400;
