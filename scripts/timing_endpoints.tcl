@@ -42,10 +42,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
         }
         incr stages
         set net [get_nets -of_objects $pin]
-        if {$net eq ""} {
+        if {$net eq "" || [catch {expr {[$net capacitance [sta::cmd_scene] max] * 1e15}} load]} {
             continue
         }
-        set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
         if {$load > $worst_load} {
             set worst_load $load
             set worst_driver [get_full_name $pin]
