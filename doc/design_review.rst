@@ -196,3 +196,62 @@ the checks, and the test or run that covers it.
        fault once fallback ready is set and before the first step
        (integration notes, "Software start-up").
      - ``test=discard_fallback``.
+
+Release 2.0 is the same block closed at 125 MHz, laid out afresh with 1.2's
+discarded rebuild as ordinary logic (Atria-ICS specification and plan,
+"The 125 MHz grade"). A reading of the grade's plan found five cases (G1 to
+G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Nothing compares 2.0 with 1.2 cycle for cycle. ``equiv`` and ``rtl``
+       compare the layout with 2.0's own RTL, and the bench accepts a hit
+       or a miss while a rebuild runs, so a register behind the returns
+       (latency 28) or one more stage in the engine passes the bench,
+       ``equiv`` and the latency limit.
+     - serious
+     - Release 1.2's RTL is kept as a reference and run in lockstep with
+       2.0's on the same stimulus, every output port compared in every
+       cycle in ``func``. A goal that the latency stays 27 cycles stands in
+       the grade's limits.
+     - ``make lockstep`` in CI and its failing case (``make
+       lockstep-bad``), and ``goals`` in the run of record.
+   * - G2
+     - The period moved only in the SDC. The bench and the ``power`` check
+       take ``clk`` from the design files, and synthesis mapped for
+       8,695 ps.
+     - moderate
+     - The design files, synthesis's delay target and both SDCs are at
+       8.000 ns, and the grade's limits hold the period to 8.000 ns.
+     - ``power``, ``goals`` and ``lock`` in the run of record.
+   * - G3
+     - The partition's mutant draw catches one more than its bar, with
+       survivors in the logic that the bank-read and port classes would
+       restructure, and the bench is locked.
+     - moderate
+     - A survivor's better test is written as an extra bench beside the
+       locked one, and the shortfall, if any, stands in the pending list
+       until the test is taken into the lock.
+     - ``mutants`` on the 2.0 RTL, and the extra bench in tests/.
+   * - G4
+     - The small SRAMs' read times were quoted from the first row of their
+       tables, and the stamp read passes a hold mux before its register.
+     - minor
+     - The plan gives the whole tables (1.89 ns or more left at 8.000 ns).
+     - The trial at 8.000 ns (no SRAM read among the failing classes) and
+       the run of record.
+   * - G5
+     - Useful skew on a bank's data register only moves the deficit into
+       the lanes, whose product tree is the partition's worst class.
+     - minor
+     - Banks and their data registers stay balanced, and any useful skew
+       goes to the lanes' product registers.
+     - The clock report and the partition's timing in the run of record.
