@@ -60,16 +60,13 @@ proc eco_finish {name out_dir} {
     puts "eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
     global_route -end_incremental
 
-    # The router makes a full pass even with nothing to route
-    if {$changed > 0} {
-        set route_args [list -output_drc $::env(OUT)/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1]
+    set route_args [list -output_drc $::env(OUT)/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_args
+    set round 0
+    while {[check_antennas] && $round < $antenna_rounds} {
+        repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
         detailed_route {*}$route_args
-        set round 0
-        while {[check_antennas] && $round < $antenna_rounds} {
-            repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-            detailed_route {*}$route_args
-            incr round
-        }
+        incr round
     }
     check_antennas -report_file $::env(OUT)/reports/${name}_antennas.rpt
 
