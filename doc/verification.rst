@@ -352,27 +352,48 @@ Mutants
 =======
 
 ``signoff`` draws 30 mutants over all modules and 20 in control logic, and a
-mutant is caught when some run fails. With the runs above, on the RTL of
-release 1.2, the top's default draw catches 28 of 30 and 20 of 20, and its
-draw of ``--seed 2`` catches 27 of 30 and 19 of 20. The partition's own draw
-catches 27 of 30 and 18 of 20. These are the figures of release 1.1, with
-the same survivors.
+mutant is caught when some run fails. The bars are 26 of 30 and 14 of 20. A
+mutant that changes only a RAM's idle pins, reads that no output uses or scan
+mode is set aside by rule and redrawn, and one that a proof shows to change no
+output is replaced. On the RTL of release 2.0 we ran ``signoff run CONFIG
+--only design,bench,coverage,mutants -j 3`` on both configurations, and at the
+top once more with ``--seed 2``. Every draw passes its bars:
+
+==================  ============  ==============  =========  ==========  ==========
+Draw                All modules   Control logic   Survivors  Set aside   Equivalent
+==================  ============  ==============  =========  ==========  ==========
+Top, default        27 of 30      20 of 20        3          4           1
+Top, ``--seed 2``   27 of 30      19 of 20        4          2           1
+Partition           27 of 30      18 of 20        5          2           0
+==================  ============  ==============  =========  ==========  ==========
+
+The seed 2 draw and the partition's draw give release 1.2's figures with the
+same survivors. The top's default draw caught 28 of 30 on release 1.2's RTL,
+and on 2.0's RTL it holds one more survivor, the mailbox's settle counter. These
+figures are from the locked bench alone. The extra bench of the partition
+below is not part of them.
 
 No drawn mutant touches the valid bit that the lookup's bypass takes from
-the engine's tag write. We tried one by hand on a copy of the RTL, a bypass
-that ignores that bit, so that a discarding write looks like a validating
-one. discard_race fails at two of its 16 phases, and discard passes.
+the engine's tag write. We tried one by hand on a copy of release 1.2's RTL,
+a bypass that ignores that bit, so that a discarding write looks like a
+validating one. discard_race fails at two of its 16 phases, and discard
+passes.
 
 Top level
 ---------
 
 The survivors below change nothing that the ports can show, or nothing that
 the specification fixes, but their proof did not finish in the minute that
-``signoff`` allows.
+``signoff`` allows. The first three are from the default draw and the others
+from the draw of ``--seed 2``. No test can catch them, so none was added.
 
 =============================================  ================================================
 Survivor                                       Why no test at the ports reaches it
 =============================================  ================================================
+``u_ring.u_mailbox.core_settle[1]`` inverted   The counter that holds the mailbox off after a
+at its output                                  core reset then reads 2, 1, 0 and 3 where the
+                                               design reads 0, 1, 2 and 3, so it settles at
+                                               the same third edge. Nothing else reads it.
 ``u_input.gap_count`` never reset              ``me_ready`` stays low for thousands of cycles
                                                after a core reset, until the fallback build
                                                ends, and the counter runs down to zero within
@@ -407,80 +428,145 @@ set-shift code updated at edge 5 runs.
 Partition
 ---------
 
-The partition is tested where it stands, so its mutants are judged at the
-top's ports and ring. The saturation count now has a test. The other five
-survivors of its draw stay, for the reasons below. These are our reasoning,
-not a proof. The proof in ``signoff`` works on the partition alone, with
-free inputs and the SRAMs cut out, and there the port gate, both word gates
-and the bank 0 read do change the outputs. We also ran all twelve runs on
-hand-edited copies of the RTL with the port registers' gate always open, all
-four word gates always open (which covers both word-gate survivors) and bank
-0 reading on the last stream step, and every run passed, as the reasoning
-predicts.
+The locked bench tests the partition where it stands, so its mutants are
+judged at the top's ports and ring. The proof in ``signoff`` works on the
+partition alone, with free inputs and the SRAMs cut out, and there all five
+survivors change the outputs. Two of them also change what the partition's
+own pins show, under inputs that the Atria-ICS interface allows but that the
+top never drives. The extra bench below catches both. The locked bench does
+not yet contain either test, so they are proposed for it. The other three
+change nothing at the partition's pins under any input that the interface
+allows.
 
 =============================================  ================================================
-Survivor (partition draw)                      Outcome
+Survivor (partition draw)                      Test that catches it, or why none can
 =============================================  ================================================
-``saturation_count[10]`` stuck at 0 in its     Caught by extremes, whose 1,040 steps that
-increment                                      saturate all four partitions take every count
-                                               past 1,024 (1,262 to 1,269 right after them).
-``port.port_gate.enable`` stuck at 1           Survives. The top's broadcast register loads
-                                               only in the cycle in which it raises
-                                               ``sv_start``, so ``sv_slot``, ``sv_shift`` and
-                                               ``sv_current`` hold between starts and the extra
-                                               loads take the values already held. Only a
-                                               driver that changed them between starts could
-                                               see the difference, and the top is never one.
-``ring.count_sync.q`` never reset              Survives. The partition's ring reset comes from
-                                               the top's reset synchronizer, so it is still
-                                               active at edges 1 and 2 after ``ring_rst_n``
-                                               rises. At those edges the flop loads the first
-                                               stage, which the reset holds at 0, so it leaves
-                                               reset at 0 as in the design. No capture can see
-                                               it earlier, because the segment is in reset too.
-``row_gate.test_enable`` inverted at bank 2's  Survives. The word register then loads in every
-word gate                                      cycle instead of the cycle after each read. The
-                                               macro output changes only on a read, and the
-                                               register loads in the cycle after every read
-                                               either way, so a lane always sees the same word.
-                                               A core reset between a read and that load
-                                               leaves a different stale word, but every solve
-                                               reads each of its words before using it.
-``g_bank[3].bank.read_done`` stuck at 1        Survives for the same reason. ``read_done``
+``port.port_gate.enable`` stuck at 1           Caught by ``part_tb`` at both seeds, and not by
+                                               the locked bench. The port registers then load
+                                               in every cycle, so the reads of words 1 to 3
+                                               take whatever slot is on ``sv_slot`` by then,
+                                               and the round takes a later shift. The top
+                                               holds every request field between starts, but
+                                               ``part_tb`` changes them in every cycle, and
+                                               the first solve of seed 1 already fails.
+``stream_step != LAST_STEP`` stuck at 1 in     Caught by ``part_tb`` at both seeds, and not by
+bank 0's read                                  the locked bench. Bank 0 then also reads at the
+                                               last stream step. When the next start follows
+                                               one cycle later, the bank is read in two cycles
+                                               in a row, and a refill word waiting for it is
+                                               overwritten by the next word two cycles behind.
+                                               The engine sends a partition at most one word
+                                               every four cycles, but ``part_tb`` sends them
+                                               two cycles apart, and the lost word shows in
+                                               the next solve of its slot.
+``ring.count_sync.q`` never reset              No test. ``ring_rst_n`` is a synchronized reset,
+                                               released just after a ``ring_clk`` edge, so
+                                               every reset spans at least one edge. At that
+                                               edge the flop loads the first stage, which the
+                                               reset holds at 0, so it leaves reset at 0 as in
+                                               the design.
+``test_enable`` inverted at bank 2's word      No test. The word register then loads in every
+gate                                           cycle instead of the cycle after each read. The
+                                               kit's model changes the macro output only on a
+                                               read, and the wrapper holds read enable low
+                                               during a write, so the register holds the same
+                                               word either way. A core reset between a read
+                                               and that load leaves a different stale word,
+                                               but every solve reads each of its words before
+                                               using it.
+``g_bank[3].bank.read_done`` stuck at 1        No test, for the same reason. ``read_done``
                                                only opens bank 3's word gate.
-``stream_step != LAST_STEP`` stuck at 1 in     Survives. Bank 0 then also reads word 0 of the
-bank 0's read                                  same slot at the last stream step. That word
-                                               reaches the register after the last product,
-                                               and the next solve reads its own word 0 before
-                                               its first product. The extra read holds a
-                                               refill word for bank 0 back by one cycle, or
-                                               two when the next solve starts in the cycle
-                                               after, which is within the two cycles that the
-                                               interface allows. The engine sends a partition
-                                               at most one word every four cycles (one
-                                               coefficient per cycle), so no word is
-                                               overwritten in the buffer. Words two cycles
-                                               apart at the partition's pins would show it.
 =============================================  ================================================
+
+``extremes`` catches the saturation count's bit 10, a survivor of release
+1.1, with 1,040 steps that saturate all four partitions.
 
 The read enable of the tag and bank SRAMs held high during writes passes the
 written word to the macro output. Both data registers load only in the cycle
 after a read, and a write never shares a cycle with a read, so the word is
 never registered. ``signoff`` sets these aside by rule.
 
+Partition extra bench
+---------------------
+
+``tests/extra_bench/part_tb.sv`` is a self-checking bench of ``solve_part``
+at its own pins, written from the partition ports and the table of requests
+that meet in the Atria-ICS interface. It drives the request and refill ports
+as the interface allows, where the top is more regular, and keeps to the
+rules that ``signoff`` sets for a bench (no reach into the design, no file
+written, a watchdog and ``BENCH PASS`` as the last line).
+
+The bench writes every coefficient through the refill port and keeps its own
+copy of the four banks. It uses two groups of 16 slots spread over the whole
+slot range. In each of six rounds it solves random slots of one group while
+it writes the other group again, and at the end it solves the group written
+last. Refill words come two cycles apart, or three in one case of five, and
+in bank order, so every bank gets a word every eight cycles. Starts come
+``SOLVE_CYCLES`` apart, one cycle more, or two to eight cycles more. Between
+starts every request field changes in every cycle, and the refill fields
+change while ``rf_valid`` is low. Coefficients and currents are random, with
+full-scale values and small values mixed in, and the output shift takes all
+32 values.
+
+Every result must come exactly 20 cycles after the partition takes
+``sv_start`` (at four lanes), and ``rs_voltage`` must equal the bench's own
+rounding: the sum of the 16 products plus half an output step, shifted
+arithmetically and clipped to 24 bits. At the end the saturation count is
+read through the ring segment and must equal the number of solves with a
+clipped result. Seeds 1 and 2 each run 224 solves (81 and 80 with an interval
+of 17 cycles, 58 and 74 saturated), in about 40 us of simulated time.
+
+The surviving mutations are kept as patches of ``rtl/`` in
+``tests/cases/mutants/``, each made to change only the instance that
+``signoff`` named, and ``tests/cases/mutants/mutants.txt`` lists them with the
+outcome that this page gives. ``tests/extra_bench/run_extra_bench.py`` builds
+the bench with Verilator on a copy of the RTL, with or without a patch.
+
+==============================  ================================================
+Target                          What it runs
+==============================  ================================================
+``make extra-bench``            ``part_tb`` on the checkout's RTL, seeds 1 and
+                                2, in ``build/extra_bench/bench``. Both must
+                                pass.
+``make extra-bench-mutants``    ``part_tb`` on an unmutated copy and on one copy
+                                for each listed patch, in
+                                ``build/extra_bench/mutants``. It fails unless
+                                the unmutated copy passes and every mutant is
+                                caught or survives as listed. A patch that does
+                                not apply or changes none of the partition's
+                                files, a failed build, or a run that ends with
+                                neither ``BENCH PASS`` nor ``BENCH FAIL`` fails
+                                the target.
+==============================  ================================================
+
+``make extra-bench-mutants THREADS=3`` on 2.0's RTL took 1 min 44 s, while a
+``signoff`` run shared the machine, and gave:
+
+====================================  ========  =============================================
+Mutation                              Outcome   First failure
+====================================  ========  =============================================
+none                                  passes    both seeds pass
+``part_port_gate_open``               caught    seed 1, cycle 596, the first result checked
+``part_bank0_last_step_read``         caught    seed 1, cycle 2,389, row 0 of slot 22
+``part_ring_sync_no_reset``           survives  both seeds pass
+``part_bank2_word_gate_test_enable``  survives  both seeds pass
+``part_bank3_read_done``              survives  both seeds pass
+====================================  ========  =============================================
+
 Not covered
 ===========
 
 ``ob_voltage`` and ``ob_hit`` are not checked while ``ob_valid`` is low, and
 the scan ports are held inactive. The set's LRU bit after a discard cannot be
-seen at the ports, because no rebuild can start before the flush and the
-flush clears every LRU bit. The refill words of a discarded rebuild go to a
-slot that no step reads, so they are not checked either. A fallback build
-command during a faulted rebuild, and a flush in the cycle of the tag write
-that ends a discarded rebuild, are not applied. The partitions are tested only where they
-stand, so their pins see only what the top drives. Request fields that change
-between starts and refill words less than four cycles apart to one partition
-are never applied. A ring reset before the core's first synchronizer stage has
-sampled a request loses the command without setting command dropped, since
-neither side can know of it. The bench accepts this for a reset 0.5 ns after
-the update.
+seen at the ports, because no rebuild can start before the flush and the flush
+clears every LRU bit. The refill words of a discarded rebuild go to a slot
+that no step reads, so they are not checked either. A fallback build command
+during a faulted rebuild, and a flush in the cycle of the tag write that ends
+a discarded rebuild, are not applied. The locked bench tests the partitions
+only where they stand, so their pins see only what the top drives. ``part_tb``
+adds request fields that change between starts and refill words two cycles
+apart, but it applies no core or ring reset during traffic and no scan, and it
+holds the latency to 20 cycles only at four lanes. It was not run at 2 or 8
+lanes. A ring reset before the core's first synchronizer stage has sampled a
+request loses the command without setting command dropped, since neither side
+can know of it. The bench accepts this for a reset 0.5 ns after the update.
