@@ -539,8 +539,8 @@ Target                          What it runs
                                 the target.
 ==============================  ================================================
 
-``make extra-bench-mutants THREADS=3`` on 2.0's RTL took 1 min 44 s, while a
-``signoff`` run shared the machine, and gave:
+``make extra-bench-mutants THREADS=3`` on 2.0's RTL took 105 s (273 s of
+CPU, nearly all of it in the six C++ builds) and gave:
 
 ====================================  ========  =============================================
 Mutation                              Outcome   First failure
@@ -552,6 +552,13 @@ none                                  passes    both seeds pass
 ``part_bank2_word_gate_test_enable``  survives  both seeds pass
 ``part_bank3_read_done``              survives  both seeds pass
 ====================================  ========  =============================================
+
+We also ran the partition's draw with ``part_tb`` (seeds 1 and 2) named as an
+``[[extra_bench]]`` in a configuration that includes the partition's own. It
+then catches 28 of 30 and 19 of 20, with mutants 3 and 110 caught by
+``part_tb`` at seed 1, and ``signoff`` notes that 27 of 30 and 18 of 20 by the
+locked bench alone is what binds at a release. The committed configuration
+does not name ``part_tb``.
 
 Not covered
 ===========
