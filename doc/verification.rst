@@ -498,23 +498,38 @@ written, a watchdog and ``BENCH PASS`` as the last line).
 
 The bench writes every coefficient through the refill port and keeps its own
 copy of the four banks. It uses two groups of 16 slots spread over the whole
-slot range. In each of six rounds it solves random slots of one group while
-it writes the other group again, and at the end it solves the group written
-last. Refill words come two cycles apart, or three in one case of five, and
-in bank order, so every bank gets a word every eight cycles. Starts come
-``SOLVE_CYCLES`` apart, one cycle more, or two to eight cycles more. Between
-starts every request field changes in every cycle, and the refill fields
-change while ``rf_valid`` is low. Coefficients and currents are random, with
-full-scale values and small values mixed in, and the output shift takes all
-32 values.
+slot range. In each of six rounds it solves the slots of one group, each slot
+twice, while it writes the other group again, and at the end it solves the
+group written last. Refill words come two cycles apart, or three in one case
+of five, and in bank order, so every bank gets a word every eight cycles.
+Starts come ``SOLVE_CYCLES`` apart, one cycle more, or two to eight cycles
+more. Rounds 3 and 5 are directed: every start comes one cycle later than the
+fastest, and words come exactly two cycles apart with all of bank 0's first.
+Between starts every request field changes in every cycle, and the refill
+fields change while ``rf_valid`` is low. Coefficients and currents are
+random, with full-scale values and small values mixed in, and the output
+shift takes all 32 values.
 
 Every result must come exactly 20 cycles after the partition takes
 ``sv_start`` (at four lanes), and ``rs_voltage`` must equal the bench's own
 rounding: the sum of the 16 products plus half an output step, shifted
 arithmetically and clipped to 24 bits. At the end the saturation count is
 read through the ring segment and must equal the number of solves with a
-clipped result. Seeds 1 and 2 each run 224 solves (81 and 80 with an interval
-of 17 cycles, 58 and 74 saturated), in about 40 us of simulated time.
+clipped result since the last core reset.
+
+Both resets are applied in traffic. In round 2 a core reset is asserted
+between a falling and a rising edge of ``clk``, with solves, bank reads and a
+refill word in flight, and held for three edges. No result may come for the
+solves in flight, and the saturation count returns to 0. Bank contents are
+undefined after a core reset, so both groups are written again. In the first
+cycle after the reset a refill word comes and a solve starts with zero
+currents and a nonzero shift, whose result must be 0 whatever the
+coefficients. In round 4 a ring reset is asserted in mid ``ring_clk`` cycle
+and released just after a rising edge, as the top's synchronizer releases it.
+Traffic must go on unchanged, and the segment must read 0 after it.
+
+Seeds 1 and 2 each run 225 solves (113 and 124 with an interval of 17 cycles,
+41 and 47 saturated), in about 45 us of simulated time.
 
 The surviving mutations are kept as patches of ``rtl/`` in
 ``tests/cases/mutants/``, each made to change only the instance that
@@ -539,23 +554,26 @@ Target                          What it runs
                                 the target.
 ==============================  ================================================
 
-``make extra-bench-mutants THREADS=3`` on 2.0's RTL took 105 s (273 s of
-CPU, nearly all of it in the six C++ builds) and gave:
+``make extra-bench-mutants THREADS=3`` on 2.0's RTL took 81 s (213 s of CPU,
+nearly all of it in the six C++ builds) and gave:
 
 ====================================  ========  =============================================
 Mutation                              Outcome   First failure
 ====================================  ========  =============================================
 none                                  passes    both seeds pass
 ``part_port_gate_open``               caught    seed 1, cycle 596, the first result checked
-``part_bank0_last_step_read``         caught    seed 1, cycle 2,389, row 0 of slot 22
+``part_bank0_last_step_read``         caught    seed 1, cycle 1,239, row 0 of slot 100
 ``part_ring_sync_no_reset``           survives  both seeds pass
 ``part_bank2_word_gate_test_enable``  survives  both seeds pass
 ``part_bank3_read_done``              survives  both seeds pass
 ====================================  ========  =============================================
 
-We also ran the partition's draw with ``part_tb`` (seeds 1 and 2) named as an
-``[[extra_bench]]`` in a configuration that includes the partition's own. It
-then catches 28 of 30 and 19 of 20, with mutants 3 and 110 caught by
+Both caught mutants fail at both seeds. We also ran the bank 0 mutant at
+seeds 3 to 10 by hand, and every one failed while the unmutated RTL passed.
+
+With ``part_tb`` (seeds 1 and 2) named as an ``[[extra_bench]]`` in a
+configuration that includes the partition's own, the partition's draw
+catches 28 of 30 and 19 of 20, with mutants 3 and 110 caught by
 ``part_tb`` at seed 1, and ``signoff`` notes that 27 of 30 and 18 of 20 by the
 locked bench alone is what binds at a release. The committed configuration
 does not name ``part_tb``.
@@ -572,8 +590,8 @@ during a faulted rebuild, and a flush in the cycle of the tag write that ends
 a discarded rebuild, are not applied. The locked bench tests the partitions
 only where they stand, so their pins see only what the top drives. ``part_tb``
 adds request fields that change between starts and refill words two cycles
-apart, but it applies no core or ring reset during traffic and no scan, and it
-holds the latency to 20 cycles only at four lanes. It was not run at 2 or 8
-lanes. A ring reset before the core's first synchronizer stage has sampled a
-request loses the command without setting command dropped, since neither side
-can know of it. The bench accepts this for a reset 0.5 ns after the update.
+apart, but it applies no scan, and it holds the latency to 20 cycles only at
+four lanes. It was not run at 2 or 8 lanes. A ring reset before the core's
+first synchronizer stage has sampled a request loses the command without
+setting command dropped, since neither side can know of it. The bench accepts
+this for a reset 0.5 ns after the update.

@@ -11,6 +11,11 @@ module part_tb;
   localparam int LATENCY_AT_FOUR_LANES = 20;
   localparam int RESULT_LIMIT = 80;
   localparam int SLOTS = 1 << SLOT_W;
+  localparam int CORE_RESET_ROUND = 2;
+  localparam int RING_RESET_ROUND = 4;
+  localparam int RESET_CYCLES = 3;
+  localparam int DIRECTED_ROUND_A = 3;
+  localparam int DIRECTED_ROUND_B = 5;
 
   // Clocks and resets
 
@@ -107,6 +112,11 @@ module part_tb;
   int solves_left = 0;
   int solve_wait = 0;
   int refill_wait = 0;
+  logic in_reset = 1'b0;
+  logic release_reset = 1'b0;
+  logic first_after_reset = 1'b0;
+  logic directed = 1'b0;
+  int slot_offset = 0;
 
   task automatic fail(string message);
     if (finished)
@@ -181,21 +191,20 @@ module part_tb;
     return voltages;
   endfunction
 
-  // New coefficients for every slot of a group, sent bank by bank so that
-  // each bank sees a word every eight cycles
+  // New coefficients for every slot of a group. Words go bank by bank, so
+  // each bank gets a word every eight cycles, or in directed rounds all of
+  // bank 0 first.
   task automatic queue_group(int group);
-    for (int i = 0; i < GROUP_SLOTS; i++) begin
-      int slot = group_slot(group, i);
-      for (int w = 0; w < 4; w++) begin
-        for (int r = 0; r < ROWS_PER_PART; r++) begin
-          refill_t word;
-          word.bank = 2'(r);
-          word.address = 9'(4 * slot + w);
-          for (int c = 0; c < 4; c++)
-            word.data[COEF_W*c +: COEF_W] = random_value();
-          refills.push_back(word);
-        end
-      end
+    for (int k = 0; k < GROUP_SLOTS * 4 * ROWS_PER_PART; k++) begin
+      refill_t word;
+      int i = directed ? (k / 4) % GROUP_SLOTS : k / 16;
+      int w = directed ? k % 4 : (k / 4) % 4;
+      int r = directed ? k / (4 * GROUP_SLOTS) : k % 4;
+      word.bank = 2'(r);
+      word.address = 9'(4 * group_slot(group, i) + w);
+      for (int c = 0; c < 4; c++)
+        word.data[COEF_W*c +: COEF_W] = random_value();
+      refills.push_back(word);
     end
   endtask
 
@@ -204,6 +213,8 @@ module part_tb;
   task automatic check_outputs();
     if ($isunknown(rs_valid))
       fail("rs_valid is unknown");
+    if (in_reset && rs_valid !== 1'b0)
+      fail("rs_valid high during a core reset");
     if (rs_valid === 1'b1) begin
       solve_t request;
       int seen;
@@ -234,11 +245,28 @@ module part_tb;
   task automatic drive_solve();
     if (solve_wait > 0)
       solve_wait--;
-    if (solves_left > 0 && solve_wait == 0) begin
+    if (first_after_reset) begin
+      solve_t request;
+      logic [NODES*CURRENT_W-1:0] zero = '0;
+      // Bank contents are undefined after a core reset, so the start in the
+      // first cycle after it has zero currents and a nonzero shift, which
+      // gives 0 whatever the coefficients
+      request.slot = group_slot(0, $urandom_range(GROUP_SLOTS - 1));
+      sv_start = 1'b1;
+      sv_slot = SLOT_W'(request.slot);
+      sv_shift = SHIFT_W'($urandom_range(31, 1));
+      sv_current = zero;
+      request.taken = cycle + 1;
+      request.voltage = '0;
+      request.saturated = 1'b0;
+      expected.push_back(request);
+      solves++;
+      solve_wait = SOLVE_CYCLES;
+    end else if (!in_reset && solves_left > 0 && solve_wait == 0 && written_all(solve_group)) begin
       solve_t request;
       int pick = $urandom_range(5);
       int interval;
-      request.slot = group_slot(solve_group, $urandom_range(GROUP_SLOTS - 1));
+      request.slot = group_slot(solve_group, (SOLVES_PER_ROUND - solves_left + slot_offset) % GROUP_SLOTS);
       if (!written[request.slot])
         fail($sformatf("bench fault: slot %0d solved before it was written", request.slot));
       sv_start = 1'b1;
@@ -250,9 +278,15 @@ module part_tb;
       expected.push_back(request);
       solves++;
       solves_left--;
-      // Intervals of one extra cycle come often, because a read in the
-      // cycle before a start is what would hold a refill word back twice
-      interval = (pick < 2) ? SOLVE_CYCLES + 1 : (pick < 4) ? SOLVE_CYCLES : SOLVE_CYCLES + 2 + $urandom_range(6);
+      // A bank read in the cycle before a start would hold a refill word
+      // back twice, so intervals one cycle longer than the fastest come
+      // often, and always in directed rounds
+      if (directed || pick < 2)
+        interval = SOLVE_CYCLES + 1;
+      else if (pick < 4)
+        interval = SOLVE_CYCLES;
+      else
+        interval = SOLVE_CYCLES + 2 + $urandom_range(6);
       interval_count[(interval > SOLVE_CYCLES + 2) ? 3 : interval - SOLVE_CYCLES]++;
       solve_wait = interval;
     end else begin
@@ -267,7 +301,7 @@ module part_tb;
   task automatic drive_refill();
     if (refill_wait > 0)
       refill_wait--;
-    if (refills.size() > 0 && refill_wait == 0) begin
+    if (!in_reset && refills.size() > 0 && (refill_wait == 0 || first_after_reset)) begin
       refill_t word = refills.pop_front();
       int slot = int'(word.address) / 4;
       int w = int'(word.address) % 4;
@@ -278,7 +312,7 @@ module part_tb;
       for (int c = 0; c < 4; c++)
         coefficients[slot][word.bank][4 * w + c] = word.data[COEF_W*c +: COEF_W];
       written[slot] = 1'b1;
-      refill_wait = ($urandom_range(4) == 0) ? 3 : 2;
+      refill_wait = (!directed && $urandom_range(4) == 0) ? 3 : 2;
     end else begin
       rf_valid = 1'b0;
       rf_bank = 2'($urandom);
@@ -287,12 +321,66 @@ module part_tb;
     end
   endtask
 
+  function automatic logic written_all(int group);
+    for (int i = 0; i < GROUP_SLOTS; i++)
+      if (!written[group_slot(group, i)])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic tick();
     @(negedge clk);
+    if (release_reset) begin
+      rst_n = 1'b1;
+      in_reset = 1'b0;
+      release_reset = 1'b0;
+      first_after_reset = 1'b1;
+    end
     cycle++;
     check_outputs();
     drive_solve();
     drive_refill();
+    first_after_reset = 1'b0;
+  endtask
+
+  // Core reset in mid traffic
+
+  task automatic core_reset();
+    // Asserted between a falling and a rising edge, with solves, reads and a
+    // refill word in flight. Results in flight are lost, the saturation count
+    // returns to 0 and bank contents are undefined, so both groups are
+    // written again.
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    expected.delete();
+    refills.delete();
+    refill_wait = 0;
+    saturated_solves = 0;
+    for (int s = 0; s < SLOTS; s++)
+      written[s] = 1'b0;
+    queue_group(0);
+    queue_group(1);
+    repeat (RESET_CYCLES)
+      tick();
+    release_reset = 1'b1;
+  endtask
+
+  // Ring reset in mid traffic, released just after a ring_clk edge as from
+  // the top's synchronizer. Traffic goes on, and the segment reads 0.
+  task automatic ring_reset();
+    @(posedge ring_clk);
+    #(ring_period / 4.0);
+    ring_rst_n = 1'b0;
+    repeat (2)
+      @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    repeat (RING_PART_BITS) begin
+      @(negedge ring_clk);
+      if (ring_out !== 1'b0)
+        fail("ring_out is not 0 after a ring reset");
+    end
   endtask
 
   // Saturation count through the partition's ring segment
@@ -339,18 +427,32 @@ module part_tb;
 
     // Each round solves one group while the other is written again
     for (int round = 0; round < ROUNDS; round++) begin
+      int ticks;
+      ticks = 0;
       solve_group = round % GROUPS;
       solves_left = SOLVES_PER_ROUND;
+      slot_offset = $urandom_range(GROUP_SLOTS - 1);
+      directed = round == DIRECTED_ROUND_A || round == DIRECTED_ROUND_B;
       queue_group((round + 1) % GROUPS);
-      while (solves_left > 0 || refills.size() > 0 || refill_wait > 0)
+      if (round == RING_RESET_ROUND)
+        fork
+          ring_reset();
+        join_none
+      while (solves_left > 0 || refills.size() > 0 || refill_wait > 0 || release_reset) begin
         tick();
+        ticks++;
+        if (round == CORE_RESET_ROUND && ticks == 200)
+          core_reset();
+      end
       repeat (SOLVE_CYCLES + 8)
         tick();
     end
 
     // The group written last
+    directed = 1'b0;
     solve_group = ROUNDS % GROUPS;
     solves_left = SOLVES_PER_ROUND;
+    slot_offset = $urandom_range(GROUP_SLOTS - 1);
     while (solves_left > 0 || expected.size() > 0)
       tick();
     repeat (8)
