@@ -144,8 +144,8 @@ module part_tb;
     finish_bench();
   end
 
-  // Slot i of group g. The slots of both groups spread over the whole
-  // address range and differ in bit 2.
+  // Slot of a group by its index. The slots of both groups spread over the
+  // whole address range and differ in bit 2.
   function automatic int group_slot(int group, int index);
     return 8 * index + 4 * group + index % 4;
   endfunction
