@@ -369,9 +369,9 @@ Partition           27 of 30      18 of 20        5          2           0
 
 The seed 2 draw and the partition's draw give release 1.2's figures with the
 same survivors. The top's default draw caught 28 of 30 on release 1.2's RTL,
-and on 2.0's RTL it holds one more survivor, the mailbox's settle counter. These
-figures are from the locked bench alone. The extra bench of the partition
-below is not part of them.
+and on 2.0's RTL it holds one more survivor, the mailbox's settle counter.
+These figures are from the locked bench alone. The extra bench of the
+partition below is not part of them.
 
 No drawn mutant touches the valid bit that the lookup's bypass takes from
 the engine's tag write. We tried one by hand on a copy of release 1.2's RTL,
