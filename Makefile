@@ -371,4 +371,5 @@ pictures: $(LAYOUT_solve_part)/final.odb $(LAYOUT_atria_ics)/final.odb
 		--png runs/pictures/atria_ics_routed.png
 
 include ci.mk
+include tests/extra_bench/extra_bench.mk
 -include scripts/checks.mk

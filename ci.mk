@@ -5,10 +5,11 @@ CI_OUT := $(OUT_ROOT)/ci
 
 .PHONY: ci ci-signoff ci-signoff-part ci-early ci-early-solve_part ci-early-atria_ics bench lanes model model-test lint
 
-# The test command: bench, mutants and lock at both levels, model tests,
+# The test command: bench, mutants and lock at both levels, the partition's
+# extra bench on the RTL and on its surviving mutants, model tests,
 # the partition through placement with its checks, the diode-join check's
 # cases, early constraint checks
-ci: ci-signoff ci-signoff-part model-test lint ci-flow diode-joins-cases ci-early lanes
+ci: ci-signoff ci-signoff-part extra-bench-mutants model-test lint ci-flow diode-joins-cases ci-early lanes
 	@echo "CI PASS"
 
 ci-signoff:
