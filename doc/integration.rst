@@ -77,8 +77,9 @@ of the top's sign-off run. On the build of runs ``signoff-solve_part-7`` and
 Clocks and resets
 =================
 
-``clk`` runs at up to 115 MHz and ``ring_clk`` at up to 25 MHz, unrelated to
-each other. Both enter on the south edge, in the channel between ``u_part2``
+``clk`` runs at up to 125 MHz (8.000 ns, the 125 MHz grade of release 2.0; the
+specification's longest period is 8.695 ns, 115 MHz) and ``ring_clk`` at up
+to 25 MHz, unrelated to each other. Both enter on the south edge, in the channel between ``u_part2``
 and ``u_part3``. The block builds its own trees from these pins. The four
 partition clock pins are driven by a branch of their own from the middle of
 the band, and the top's tree is balanced against the partitions' internal
@@ -115,7 +116,7 @@ Port timing
 Budgets count from the mean clock arrival at the registers inside the block,
 and every port is driven by a buffer inside the block. The resets may be
 asserted at any time. Inside the block each reaches its flip-flops within
-one core cycle of the pin (a maximum delay of 8.695 ns), and is released
+one core cycle of the pin (a maximum delay of 8.000 ns), and is released
 through a synchronizer. The views and the
 stand-alone constraints assume a drive of ``sg13g2_buf_4`` and a load of
 20 fF on every port.

@@ -15,7 +15,7 @@ the mean clock arrival at the registers.
 ===================  ====  =====  ==========  ========  =====  =====================================
 Port                 Dir   Width  Clock       Budget    Edge   Meaning
 ===================  ====  =====  ==========  ========  =====  =====================================
-``clk``              in    1                            south  core clock, 115 MHz
+``clk``              in    1                            south  core clock, 125 MHz
 ``rst_n``            in    1      async                 south  core reset, active low
 ``me_valid``         in    1      clk         3.5 ns    west   step offered
 ``me_ready``         out   1      clk         4.3 ns    west   step taken at an edge where both high

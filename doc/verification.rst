@@ -157,7 +157,7 @@ workload          Two states are built, one step measures latency without     R1
                   largest interval between accepted steps
                   (``solve_interval_cycles``) and ``mac_lanes`` (the
                   package's ``MAC_LANES``). Gives the activity for power at
-                  8.695 ns.
+                  8.000 ns.
 back_to_back      Back-to-back steps that rotate through two hitting states,  R1
                   a state being rebuilt, a missing state and state 0, each
                   with different currents.
