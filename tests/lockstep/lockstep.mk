@@ -25,7 +25,7 @@ define lockstep_build
 		> $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; echo "failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: lockstep lockstep-bad lockstep-formal lockstep-reference
+.PHONY: lockstep lockstep-bad lockstep-formal lockstep-formal-bad lockstep-reference
 
 $(LOCKSTEP_OUT)/obj/lockstep_tb: design.json $(call rtl_files,design.json) $(LOCKSTEP_REFERENCE)/files.txt \
 		$(LOCKSTEP_REFERENCE_FILES) $(LOCKSTEP_BENCH) $(LOCKSTEP_MODELS) tests/lockstep/lockstep.mk
@@ -50,6 +50,23 @@ $(LOCKSTEP_BAD)/obj/lockstep_tb: $(LOCKSTEP_BAD)/src/design.json $(LOCKSTEP_REFE
 lockstep-bad: $(LOCKSTEP_BAD)/obj/lockstep_tb $(LOCKSTEP_DATA)
 	$(PYTHON) tests/lockstep/run_lockstep.py --binary $< --logs $(LOCKSTEP_BAD)/logs --jobs $(THREADS) \
 		--seeds 1 --cycles 60000 --expect-mismatch ob_valid
+
+# Equivalence with the reference under eqy. It takes far longer than CI
+# allows, so it runs only by hand.
+LOCKSTEP_FORMAL_TIMEOUT ?= 3600
+
+lockstep-formal: design.json $(call rtl_files,design.json) $(LOCKSTEP_REFERENCE_FILES)
+	$(PYTHON) tests/lockstep/formal.py --out $(LOCKSTEP_OUT)/formal --jobs $(THREADS) \
+		--timeout $(LOCKSTEP_FORMAL_TIMEOUT)
+
+lockstep-formal-bad: $(LOCKSTEP_BAD)/src/design.json $(LOCKSTEP_REFERENCE_FILES)
+	@if $(PYTHON) tests/lockstep/formal.py --design $< --out $(LOCKSTEP_BAD)/formal --jobs $(THREADS) \
+		--timeout $(LOCKSTEP_FORMAL_TIMEOUT) > $(LOCKSTEP_BAD)/formal.log 2>&1; then \
+		cat $(LOCKSTEP_BAD)/formal.log; echo "the proof passed a copy with a delayed ob_valid"; exit 1; \
+	fi
+	@grep -q "partition .* is FAIL" $(LOCKSTEP_BAD)/formal.log || \
+		{ cat $(LOCKSTEP_BAD)/formal.log; echo "the proof failed without a failing partition"; exit 1; }
+	@echo "the proof failed on the delayed copy, see $(LOCKSTEP_BAD)/formal.log"
 
 # The committed reference against a fresh copy from the release's tag. A
 # checkout without the tag fails here.

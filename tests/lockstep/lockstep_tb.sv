@@ -155,7 +155,9 @@ module lockstep_tb;
       if (flushes == 0) bench_error("no flush sent");
       if (stamp_writes == 0) bench_error("no stamp write sent");
       if (fallback_builds == 0) bench_error("no fallback build sent");
-      if (shift_sets + status_clears + other_commands == 0) bench_error("no other ring command sent");
+      if (shift_sets == 0) bench_error("no set-shift command sent");
+      if (status_clears == 0) bench_error("no clear-status command sent");
+      if (other_commands == 0) bench_error("no command of code 0, 6 or 7 sent");
       if (dropped_updates == 0) bench_error("no update sent to a busy mailbox");
       if (core_resets == 0) bench_error("no core reset in traffic");
       if (ring_resets == 0) bench_error("no ring reset in traffic");
@@ -467,12 +469,13 @@ module lockstep_tb;
     read_status();
   endtask
 
-  // An update one edge after the last, which meets a busy mailbox
+  // An update one edge after the last, which meets a busy mailbox. Clear
+  // status comes first, because update dropped is sticky.
   task automatic dropped_update();
+    command(CMD_CLEAR, 8'd0, 32'd0);
     wait_mailbox();
     ring_send(CMD_SHIFT, 8'd0, 32'($urandom_range(31)));
     ring_cycle(1'b0, 1'b0, 1'b1);
-    other_commands++;
     read_status();
     if (status_top[ST_UPDATE_DROPPED])
       dropped_updates++;
@@ -484,6 +487,8 @@ module lockstep_tb;
       read_status();
     end else if (draw < 22) begin
       stamp_write();
+      if ($urandom_range(1) == 0)
+        command(CMD_FLUSH, 8'd0, 32'd0);
     end else if (draw < 28) begin
       command(CMD_FLUSH, 8'd0, 32'd0);
       if ($urandom_range(1) == 0)

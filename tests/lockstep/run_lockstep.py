@@ -13,10 +13,13 @@ PASS = re.compile(r"^LOCKSTEP PASS: (\d+) clk cycles and (\d+) ring_clk cycles c
 EVENT = re.compile(r"([a-z ]+?) (\d+)")
 MISMATCH = re.compile(r"^MISMATCH cycle (\d+) port (\w+):")
 
+# Verilator's runtime names the $finish that ended the run after the bench's last line
+FINISH = re.compile(r"^- \S+:\d+: Verilog \$finish$")
+
 
 def run(binary, seed, cycles, ring_ns, logs, timeout):
     log = os.path.join(logs, f"seed{seed}.log")
-    command = [binary, f"+seed={seed}", f"+cycles={cycles}", f"+ring_ns={ring_ns}"]
+    command = [binary, "+verilator+quiet", f"+seed={seed}", f"+cycles={cycles}", f"+ring_ns={ring_ns}"]
     start = time.monotonic()
     with open(log, "w") as handle:
         try:
@@ -24,7 +27,7 @@ def run(binary, seed, cycles, ring_ns, logs, timeout):
         except subprocess.TimeoutExpired:
             code = None
     seconds = time.monotonic() - start
-    lines = open(log).read().splitlines()
+    lines = [line for line in open(log).read().splitlines() if not FINISH.match(line)]
     verdict = [line for line in lines if line.startswith("LOCKSTEP ")]
     result = {"seed": seed, "log": log, "code": code, "seconds": seconds, "lines": lines,
               "verdict": verdict[-1] if verdict else None, "events": {},
