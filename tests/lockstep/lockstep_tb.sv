@@ -307,6 +307,7 @@ module lockstep_tb;
   logic status_read_once = 1'b0;
   logic needs_start_up = 1'b0;
   logic counts_reset = 1'b0;
+  logic stamp_sent = 1'b0;
 
   task automatic ring_cycle(logic data, logic capture, logic update);
     @(negedge ring_clk);
@@ -327,7 +328,10 @@ module lockstep_tb;
       ring_cycle(word[i], 1'b0, 1'b0);
     ring_cycle(1'b0, 1'b0, 1'b1);
     case (code)
-      CMD_STAMP: stamp_writes++;
+      CMD_STAMP: begin
+        stamp_writes++;
+        stamp_sent = 1'b1;
+      end
       CMD_SHIFT: shift_sets++;
       CMD_FLUSH: flushes++;
       CMD_FALLBACK: fallback_builds++;
@@ -338,8 +342,10 @@ module lockstep_tb;
     ring_update = 1'b0;
   endtask
 
-  // A status read counts the validated rebuilds since the one before, and a
-  // discard where pivot fault and stamps changed newly appear together
+  // A status read counts the validated rebuilds since the one before. The
+  // fault sets pivot fault while the rebuild runs, and the discarding tag
+  // write then sets stamps changed, so a discard is stamps changed newly
+  // set beside pivot fault with no stamp write or core reset in between.
   task automatic read_status();
     logic [127:0] bits;
     ring_idle(4);
@@ -360,11 +366,13 @@ module lockstep_tb;
         rebuilds += longint'(status_top[47:32]);
       else
         rebuilds += longint'(16'(status_top[47:32] - status_before[47:32]));
-      if (status_top[ST_PIVOT_FAULT] && !status_before[ST_PIVOT_FAULT] && status_top[ST_STAMPS_CHANGED])
+      if (status_top[ST_PIVOT_FAULT] && status_top[ST_STAMPS_CHANGED] && !status_before[ST_STAMPS_CHANGED] &&
+          !stamp_sent && !counts_reset)
         discards++;
     end
     status_read_once = 1'b1;
     counts_reset = 1'b0;
+    stamp_sent = 1'b0;
   endtask
 
   task automatic wait_mailbox();
@@ -459,14 +467,18 @@ module lockstep_tb;
       command(CMD_STAMP, 8'(address), config_words[address]);
   endtask
 
-  // A miss on a faulting state with rebuilds allowed, and time for the
-  // rebuild to end and be discarded
+  // Steps mostly on a faulting state with rebuilds allowed, until a status
+  // read shows the discard or the rebuild bound has passed twice
   task automatic discard_episode();
+    longint start;
+    foreach (working[i])
+      working[i] = T_PIVOT_FAULT;
     command(CMD_FLUSH, 8'd0, 32'd0);
     command(CMD_CLEAR, 8'd0, 32'd0);
-    new_working_set(1'b1);
-    ring_idle(int'(REBUILD_BOUND * clk_period / ring_period));
-    read_status();
+    start = cycle;
+    while (cycle - start < 2 * REBUILD_BOUND && !(status_top[ST_PIVOT_FAULT] && status_top[ST_STAMPS_CHANGED]))
+      read_status();
+    new_working_set(1'b0);
   endtask
 
   // An update one edge after the last, which meets a busy mailbox. Clear
@@ -551,6 +563,8 @@ module lockstep_tb;
 
   int seed = 1;
   real limit_us = 0.0;
+  longint traffic_start = 0;
+  logic [4:0] forced = '0;
 
   initial begin
     void'($value$plusargs("cycles=%d", run_cycles));
@@ -589,17 +603,30 @@ module lockstep_tb;
 
     // Random ring traffic, with each rare class forced once if the draw
     // has not brought it by its point in the run
-    while (cycle < run_cycles && !finished) begin
-      if (discards == 0 && cycle > run_cycles / 4)
+    traffic_start = cycle;
+    while (cycle - traffic_start < run_cycles && !finished) begin
+      if (backpressure_cycles == 0 && cycle - traffic_start > run_cycles / 5) begin
+        offer_percent = 100;
+        ready_percent = 50;
+      end
+      if (discards == 0 && !forced[0] && cycle - traffic_start > run_cycles / 4) begin
+        forced[0] = 1'b1;
         discard_episode();
-      else if (core_resets == 0 && cycle > run_cycles / 2)
+      end else if (core_resets == 0 && !forced[1] && cycle - traffic_start > run_cycles * 2 / 5) begin
+        forced[1] = 1'b1;
         core_reset_episode();
-      else if (ring_resets == 0 && cycle > run_cycles * 3 / 5)
+      end else if (ring_resets == 0 && !forced[2] && cycle - traffic_start > run_cycles / 2) begin
+        forced[2] = 1'b1;
         ring_resets_episode();
-      else if (dropped_updates == 0 && cycle > run_cycles * 7 / 10)
+      end else if (dropped_updates == 0 && !forced[3] && cycle - traffic_start > run_cycles * 3 / 5) begin
+        forced[3] = 1'b1;
         dropped_update();
-      else
+      end else if (other_commands == 0 && !forced[4] && cycle - traffic_start > run_cycles * 7 / 10) begin
+        forced[4] = 1'b1;
+        command(3'd6, 8'($urandom), $urandom);
+      end else begin
         ring_action();
+      end
     end
 
     // Drain, then a last status read
