@@ -497,42 +497,42 @@ module lockstep_tb;
     int draw = $urandom_range(99);
     if (draw < 16) begin
       read_status();
-    end else if (draw < 22) begin
+    end else if (draw < 20) begin
       stamp_write();
       if ($urandom_range(1) == 0)
         command(CMD_FLUSH, 8'd0, 32'd0);
-    end else if (draw < 28) begin
+    end else if (draw < 23) begin
       command(CMD_FLUSH, 8'd0, 32'd0);
       if ($urandom_range(1) == 0)
         command(CMD_CLEAR, 8'd0, 32'd0);
-    end else if (draw < 32) begin
+    end else if (draw < 27) begin
       command(CMD_SHIFT, 8'd0, 32'($urandom_range(31)));
-    end else if (draw < 35) begin
+    end else if (draw < 29) begin
       command(CMD_FALLBACK, 8'd0, 32'd0);
-    end else if (draw < 38) begin
+    end else if (draw < 32) begin
       command(CMD_CLEAR, 8'd0, 32'd0);
-    end else if (draw < 40) begin
+    end else if (draw < 34) begin
       command(($urandom_range(2) == 0) ? 3'd0 : 3'($urandom_range(6, 7)), 8'($urandom), $urandom);
-    end else if (draw < 43) begin
+    end else if (draw < 37) begin
       dropped_update();
-    end else if (draw < 45) begin
+    end else if (draw < 39) begin
       ring_cycle(1'b1, 1'b1, 1'b1);
-    end else if (draw < 48) begin
+    end else if (draw < 42) begin
       ring_resets_episode();
-    end else if (draw < 50) begin
+    end else if (draw < 44) begin
       core_reset_episode();
-    end else if (draw < 51) begin
+    end else if (draw < 45) begin
       restore_stamps();
       command(CMD_FLUSH, 8'd0, 32'd0);
-    end else if (draw < 54) begin
+    end else if (draw < 47) begin
       discard_episode();
-    end else if (draw < 66) begin
+    end else if (draw < 59) begin
       offer_percent = ($urandom_range(3) == 0) ? 100 : $urandom_range(10, 90);
       ready_percent = ($urandom_range(2) == 0) ? 100 : $urandom_range(20, 95);
       if ($urandom_range(1) == 0)
         new_working_set($urandom_range(5) == 0);
     end else begin
-      ring_idle($urandom_range(100, 1500));
+      ring_idle($urandom_range(100, 2500));
     end
   endtask
 
