@@ -348,6 +348,173 @@ with Verilator and runs the workload. It fails unless the run ends in
 holds ``solve_interval_cycles`` x ``mac_lanes`` at most 64 and
 ``solve_latency_cycles`` - 64 / ``mac_lanes`` at most 14.
 
+Lockstep comparison with release 1.2
+====================================
+
+Release 2.0 must behave exactly as release 1.2 at every port, cycle for
+cycle, while its RTL is restructured for the 125 MHz grade. The bench above
+cannot show that, because it accepts a hit or a miss wherever a rebuild
+races a step and it does not hold the latency to a figure. We therefore keep
+release 1.2's RTL as a reference and run it beside the RTL of the checkout
+on the same inputs.
+
+``scripts/reference_rtl.py`` takes the files that ``design.json`` lists at
+the tag ``v1.2``, applies the RTL part of that tag's ``eco/eco1.patch``, and
+prefixes every module and package with ``ref12_``, so that both designs can
+be elaborated in one simulation. The copy is committed in
+``tests/reference/rtl_1.2/``, because a checkout need not carry tags, and
+its files must not be edited. ``make lockstep-reference`` writes a fresh copy
+from the tag into the build folder and compares the two. It fails where the
+tag is missing, so it is not part of CI. ``LOCKSTEP_REFERENCE_COMMIT`` can
+name a commit of release 1.2 instead. The committed copy was written from
+990ae15, whose ``rtl/``, ``design.json`` file list and ``eco/eco1.patch`` are
+those of 612c29a, because the checkout it was made in had no tags.
+
+Bench
+-----
+
+``tests/lockstep/lockstep_tb.sv`` holds ``atria_ics``, from the file list of
+``design.json`` with ``FUNCTIONAL`` defined, and ``ref12_atria_ics`` side by
+side under Verilator, with the kit's SRAM models and the bench's clock-gate
+model. Both get the same inputs in ``func`` mode, with ``scan_en`` and
+``scan_mode`` low. A quarter period after every rising and every falling
+edge of ``clk``, the bench compares ``me_ready``, ``ob_valid``,
+``ob_voltage``, ``ob_hit`` and ``ring_out`` of the two designs, and it
+compares ``ring_out`` again a quarter period after every edge of
+``ring_clk``. ``ob_voltage`` and ``ob_hit`` are compared whether or not
+``ob_valid`` is high. At the first sample that differs, the bench prints a
+line for each port that differs and ends with ``LOCKSTEP FAIL``, for
+example::
+
+   MISMATCH cycle 34594 port ob_valid: 2.0 0, 1.2 1
+
+The stimulus is random and needs no prediction, since the reference is the
+judge. After power-up the bench writes the 232 configuration words of
+``tests/cases/`` and runs the software start-up, and then draws the
+following until the run's cycle count is reached:
+
+=====================  ======================================================
+Stimulus               How it is applied
+=====================  ======================================================
+Steps                  ``me_valid`` at a random rate (10% to 100% of the
+                       cycles) and held until taken. 80% of the steps come
+                       from a working set of four table states that changes
+                       during the run, 10% from 22 states of the vector
+                       files, 4% carry switch 23, whose rebuild meets a
+                       negative pivot, and 6% are new random states.
+                       ``me_state`` and ``me_current`` are random while
+                       ``me_valid`` is low.
+Backpressure           ``ob_ready`` in random stretches, high 20% to 100% of
+                       the time.
+Ring commands          Sent when a status read shows the mailbox free: stamp
+                       writes (a configured word again, the changed stamp
+                       word and back, random words into the stamps and past
+                       them), flush, set output shift, fallback build,
+                       clear status, and codes 0, 6 and 7.
+Ring corner cases      Status reads, an update one edge after the last (so
+                       that it meets a busy mailbox), capture and update
+                       together.
+Discards               A flush and clear status, then a working set that
+                       holds the faulting state, and 8,000 cycles for its
+                       rebuild.
+Core reset             Asserted and released at random points of a cycle,
+                       for 1 to 9 cycles, sometimes during a command's
+                       transfer, then flush, set shift, clear status and a
+                       fallback build. Steps stay offered throughout.
+Ring reset             1 to 4 ring cycles long, alone or with a core reset,
+                       in traffic.
+=====================  ======================================================
+
+Where the draw has not brought backpressure, a discard, a core reset, a
+ring reset, a dropped update or a command of code 6 by 20%, 25%, 40%, 50%,
+60% and 70% of the run, the bench applies one. At the end it prints how often each class was seen at the
+ports, and a class that was never seen fails the run:
+
+=====================  ======================================================
+Class                  Counted as
+=====================  ======================================================
+hits, misses           ``ob_valid`` and ``ob_ready`` high at an edge, by
+                       ``ob_hit``
+backpressure cycles    ``ob_valid`` high and ``ob_ready`` low at an edge
+rebuilds               increase of the rebuild count between status reads
+discards               stamps changed newly set beside pivot fault in a
+                       status read, with no stamp write or core reset since
+                       the read before (the fault sets pivot fault during
+                       the rebuild, and the discarding tag write sets
+                       stamps changed)
+ring commands          counted by code as they are sent: stamp writes (the
+                       232 of power-up included), flushes, fallback builds,
+                       shift sets, status clears, other commands
+dropped updates        update dropped read after a second, early update
+resets                 assertions of ``rst_n`` (core resets) and
+                       ``ring_rst_n`` (ring resets)
+=====================  ======================================================
+
+``tests/lockstep/run_lockstep.py`` runs each seed as a simulation of its
+own and fails unless every run ends with ``LOCKSTEP PASS``. ``make
+lockstep`` builds the bench and runs seeds 1 to 6, each with 250,000 cycles
+of traffic after start-up and ``ring_clk`` at 20, 27.3, 40, 23.1, 33.7 and
+20.9 ns, so that the two clocks meet at a different phase in each.
+
+One run of ``make lockstep THREADS=3`` took 2 min 30 s, of which the
+Verilator build was 89 s, on a machine shared with other jobs. Every seed
+passed:
+
+====  ============  =========  =====  ======  ========  ========  ======  ======
+Seed  ``ring_clk``  Cycles     Hits   Misses  Rebuilds  Discards  Core    Ring
+      (ns)          compared                                      resets  resets
+====  ============  =========  =====  ======  ========  ========  ======  ======
+1     20.0          287,877    1,898  10,007  9         3         2       2
+2     27.3          396,887    2,761  12,228  14        3         5       3
+3     40.0          323,963    5,305  6,531   11        2         4       4
+4     23.1          294,510    425    13,425  9         3         2       5
+5     33.7          309,954    2,120  9,373   15        2         2       4
+6     20.9          288,621    1,637  8,599   8         3         1       1
+====  ============  =========  =====  ======  ========  ========  ======  ======
+
+Over the six seeds the ports saw 1,901,812 compared ``clk`` cycles, 329,440
+backpressure cycles, 57 flushes, 2,178 stamp writes, 31 fallback builds, 47
+set-shift and 60 clear-status commands, 8 commands of codes 0, 6 and 7 and
+11 dropped updates. Misses outnumber hits by about four to one, because
+flushes, stamp writes and discards keep stopping rebuilds and a rebuild
+takes several thousand cycles.
+
+``make lockstep-bad`` applies ``tests/cases/lockstep_bad/ob_valid_delay.patch``
+to a copy of the RTL with ``scripts/eco_source.py``. The patch puts one more
+register stage behind ``ob_valid``, ``ob_voltage`` and ``ob_hit``. The
+target builds the same bench on that copy and passes only if the run fails
+with a mismatch on ``ob_valid``.
+
+``make lockstep-formal`` runs ``tests/lockstep/formal.py``, which reads both
+designs into Yosys with ``read_slang`` (the reference with its prefix taken
+off again), keeps their hierarchy, and leaves the kit's SRAMs and clock-gate
+cell as black boxes. eqy then matches registers and nets by name and proves
+each partition between them with its ``sat`` strategy. A partition that is
+not proven, a time-out or an error fails the target. On the RTL of this
+release eqy proved all 14,785 partitions equivalent in 32 min of wall time
+at three jobs. That is far beyond CI's time, so the proof runs only by hand.
+``make lockstep-formal-bad`` runs it on the delayed copy above and must see
+a partition fail. We have not run that target yet. A restructuring that
+renames or retimes registers leaves partitions that the name match cannot
+pair, and the proof may then not decide, in which case the lockstep runs
+remain the check.
+
+What the lockstep check does not compare
+----------------------------------------
+
+``scan_out`` and the ``shift`` mode are not compared. The RTL ties
+``scan_out`` low and the flow stitches the chains, and in 2.0 the folded
+``rebuild_fault`` flop joins a chain, so the chains differ from 1.2's by
+design. The scan shift simulation covers them on the netlist. Verilator is
+two-state and starts every register and SRAM word of both designs at 0, so
+a difference that shows only through an unknown value is not seen, which is
+the four-state reset check's job. In simulation the stamp SRAM keeps its
+words across a core reset, so the bench does not write them again after one.
+``clk`` runs at 8.000 ns only, and ``ring_clk`` at 20 to 40 ns, faster than
+the specification's 25 MHz in most seeds so that more happens in a run. The
+comparison is of RTL with RTL. The netlists are held to the 2.0 RTL by
+``equiv``.
+
 Mutants
 =======
 
