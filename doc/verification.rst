@@ -366,9 +366,9 @@ be elaborated in one simulation. The copy is committed in
 its files must not be edited. ``make lockstep-reference`` writes a fresh copy
 from the tag into the build folder and compares the two. It fails where the
 tag is missing, so it is not part of CI. ``LOCKSTEP_REFERENCE_COMMIT`` can
-name a commit of release 1.2 instead. The committed copy was written from
-990ae15, whose ``rtl/``, ``design.json`` file list and ``eco/eco1.patch`` are
-those of 612c29a, because the checkout it was made in had no tags.
+name a commit of release 1.2 instead. The tag is commit 990ae15, whose
+``rtl/``, ``design.json`` file list and ``eco/eco1.patch`` are those of
+612c29a, and the committed copy is what it gives.
 
 Bench
 -----
@@ -457,7 +457,7 @@ of traffic after start-up and ``ring_clk`` at 20, 27.3, 40, 23.1, 33.7 and
 20.9 ns, so that the two clocks meet at a different phase in each.
 
 One run of ``make lockstep THREADS=3`` took 2 min 30 s, of which the
-Verilator build was 89 s, on a machine shared with other jobs. Every seed
+Verilator build was 89 s, on a machine busy with other jobs. Every seed
 passed:
 
 ====  ============  =========  =====  ======  ========  ========  ======  ======
