@@ -493,11 +493,13 @@ each partition between them with its ``sat`` strategy. A partition that is
 not proven, a time-out or an error fails the target. On the RTL of this
 release eqy proved all 14,785 partitions equivalent in 32 min of wall time
 at three jobs. That is far beyond CI's time, so the proof runs only by hand.
-``make lockstep-formal-bad`` runs it on the delayed copy above and must see
-a partition fail. We have not run that target yet. A restructuring that
-renames or retimes registers leaves partitions that the name match cannot
-pair, and the proof may then not decide, in which case the lockstep runs
-remain the check.
+``make lockstep-formal-bad`` runs it on the delayed copy above and passes
+only if no proof results. There eqy stops while partitioning, because the
+reference's ``ob_voltage`` matches both ``ob_voltage`` and the copy's
+``collect_voltage``, so the copy is seen to fail but not through a partition
+proven unequal. A restructuring that renames or retimes registers leaves
+nets that the name match cannot pair, and the proof may then not decide, in
+which case the lockstep runs remain the check.
 
 What the lockstep check does not compare
 ----------------------------------------

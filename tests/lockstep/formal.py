@@ -88,7 +88,8 @@ def main():
         statuses[partition] = open(path).read().split()[0] if open(path).read().split() else "EMPTY"
     proven = sorted(name for name, status in statuses.items() if status == "PASS")
     open_partitions = sorted(name for name, status in statuses.items() if status != "PASS")
-    summary = [line for line in open(log).read().splitlines() if "DONE" in line or "Warning" in line]
+    summary = [line for line in open(log).read().splitlines()
+               if "DONE" in line or "ERROR" in line or ("Warning" in line and "Ignoring boxed module" not in line)]
     for line in summary[-5:]:
         print(line)
     if code != 0 or not statuses or open_partitions or not os.path.exists(os.path.join(work, "PASS")):
