@@ -414,9 +414,9 @@ Ring commands          Sent when a status read shows the mailbox free: stamp
 Ring corner cases      Status reads, an update one edge after the last (so
                        that it meets a busy mailbox), capture and update
                        together.
-Discards               A flush and clear status, then a working set that
-                       holds the faulting state, and 8,000 cycles for its
-                       rebuild.
+Discards               A flush and clear status, then steps mostly on the
+                       faulting state 0x800000, with status reads until the
+                       discard shows or 16,000 cycles have passed.
 Core reset             Asserted and released at random points of a cycle,
                        for 1 to 9 cycles, sometimes during a command's
                        transfer, then flush, set shift, clear status and a
@@ -427,8 +427,9 @@ Ring reset             1 to 4 ring cycles long, alone or with a core reset,
 
 Where the draw has not brought backpressure, a discard, a core reset, a
 ring reset, a dropped update or a command of code 6 by 20%, 25%, 40%, 50%,
-60% and 70% of the run, the bench applies one. At the end it prints how often each class was seen at the
-ports, and a class that was never seen fails the run:
+60% and 70% of the run, the bench applies one. At the end it prints how
+often each class was seen at the ports, and a class that was never seen
+fails the run:
 
 =====================  ======================================================
 Class                  Counted as
