@@ -372,4 +372,5 @@ pictures: $(LAYOUT_solve_part)/final.odb $(LAYOUT_atria_ics)/final.odb
 
 include ci.mk
 include tests/extra_bench/extra_bench.mk
+include tests/lockstep/lockstep.mk
 -include scripts/checks.mk

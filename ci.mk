@@ -6,10 +6,11 @@ CI_OUT := $(OUT_ROOT)/ci
 .PHONY: ci ci-signoff ci-signoff-part ci-early ci-early-solve_part ci-early-atria_ics bench lanes model model-test lint
 
 # The test command: bench, mutants and lock at both levels, the partition's
-# extra bench on the RTL and on its surviving mutants, model tests,
+# extra bench on the RTL and on its surviving mutants, the lockstep
+# comparison with release 1.2's RTL and its failing case, model tests,
 # the partition through placement with its checks, the diode-join check's
 # cases, early constraint checks
-ci: ci-signoff ci-signoff-part extra-bench-mutants model-test lint ci-flow diode-joins-cases ci-early lanes
+ci: ci-signoff ci-signoff-part extra-bench-mutants lockstep lockstep-bad model-test lint ci-flow diode-joins-cases ci-early lanes
 	@echo "CI PASS"
 
 ci-signoff:
