@@ -450,3 +450,25 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - skew 0.539 ns, insertion 2.728 ns, 9,218 flops with the used one
      - Release 1.2
+   * - trial-8ns
+     - 8293046
+     - both
+     - release 1.2's layouts timed at 8.000 ns with sign-off's extraction, then both levels through the clock tree and global route at 8.000 ns
+     - 1.2: -0.448 top, -0.180 partition; trial after each repair: +0.297 top, +0.447 partition at global route
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Trial at 8.000 ns
+   * - calibration-1
+     - e06cfe7
+     - both
+     - wire resistance and capacitance per layer fitted to release 1.2's sign-off extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock at global route within 0.03 ns of extraction (was 0.6 ns late)
+     - Wire estimates calibrated
