@@ -11,14 +11,17 @@ What fails if nothing changes
 -----------------------------
 
 Release 1.2's signed-off layouts (build of its run of record at 0ad7b7f),
-timed at 8.000 ns with sign-off's slow extraction and the new constraints
-(``scripts/timing_endpoints.tcl`` with ``PARASITICS=extracted``, sorted by
-``scripts/timing_classes.py``):
+timed at 8.000 ns with sign-off's netlists and slow extraction and the new
+constraints (``scripts/timing_endpoints.tcl`` with ``PARASITICS=extracted``,
+sorted by ``scripts/timing_classes.py``). A first reading from the databases
+matched the SPEF's names only in part (1,000 warnings of nets not found, a
+few of them clock nets) and gave -0.448 ns at the top; the table is the
+reading from the netlists, where every net matched.
 
 ===========  ==============================  =====  ========  =====================================================
 Level        Class                           Count  Worst     Cause read from the worst path
 ===========  ==============================  =====  ========  =====================================================
-atria_ics    output mux                      151    -0.448    ``u_collect/read_pointer`` selects 384 bits through a
+atria_ics    output mux                      123    -0.390    ``u_collect/read_pointer`` selects 384 bits through a
                                                               buffer tree (an ``sg13g2_buf_8`` into 136 fF) to
                                                               ``ob_voltage``, 11 stages
 atria_ics    engine control                  5      -0.134    ``u_engine/phase`` into ``word_index``, 20 stages,
@@ -29,7 +32,10 @@ solve_part   lanes and product tree          5      -0.180    ``product_step[1]`
 
 No bank read, broadcast, refill, return, port or reset path failed. The
 worst slacks agree with the plan's estimate from the 8.695 ns margins
-(about -0.40 ns at the top and -0.18 ns in the partition).
+(about -0.40 ns at the top and -0.18 ns in the partition). The nearest
+classes that passed were the engine's multiply (+0.083 ns), the partition's
+column select (+0.125 ns), its bank reads (+0.178 ns, 0.68 to 1.00 ns left by
+the plan) and its port inputs (+0.209 ns).
 
 What the flow leaves at 8.000 ns
 --------------------------------

@@ -55,15 +55,16 @@ def main():
     classes = {}
     for row in rows:
         name = classify(args.level, row["start"].replace("\\", ""), row["end"].replace("\\", ""))
-        entry = classes.setdefault(name, {"count": 0, "worst": None})
+        entry = classes.setdefault(name, {"count": 0, "failing": 0, "worst": None})
         entry["count"] += 1
+        entry["failing"] += float(row["slack"]) < 0
         if entry["worst"] is None or float(row["slack"]) < float(entry["worst"]["slack"]):
             entry["worst"] = row
     print(f"{args.level}: {len(rows)} endpoints in {len(classes)} classes")
-    print(f"{'class':42} {'count':>5} {'worst':>7}  worst path, and its largest load")
+    print(f"{'class':42} {'count':>5} {'below 0':>7} {'worst':>7}  worst path, and its largest load")
     for name, entry in sorted(classes.items(), key=lambda item: float(item[1]["worst"]["slack"])):
         worst = entry["worst"]
-        print(f"{name:42} {entry['count']:5d} {float(worst['slack']):7.3f}  {worst['start']} -> {worst['end']}, "
+        print(f"{name:42} {entry['count']:5d} {entry['failing']:7d} {float(worst['slack']):7.3f}  {worst['start']} -> {worst['end']}, "
               f"{worst['stages']} stages, {worst['driver_cell']} into {worst['max_load_ff']} fF")
 
 

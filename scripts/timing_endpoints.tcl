@@ -1,7 +1,15 @@
 # Setup endpoints below a slack at slow, one line each with the worst path's
 # start, its stages, the largest load on it and the driver of that load
-read_db $::env(STAGE_DB)
-source $::env(FLOW_DIR)/common.tcl
+# With extracted parasitics the netlist is read instead of the database,
+# since the database's escaped hierarchy does not match the SPEF's net names
+if {$::env(PARASITICS) eq "extracted"} {
+    source $::env(FLOW_DIR)/common.tcl
+    read_verilog $::env(NETLIST)
+    link_design $::env(LEVEL)
+} else {
+    read_db $::env(STAGE_DB)
+    source $::env(FLOW_DIR)/common.tcl
+}
 source $::env(FLOW_DIR)/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
