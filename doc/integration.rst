@@ -309,7 +309,9 @@ partitions and then of the top.
 ======  ==========  ==============================================
 Chain   Length      Flip-flops
 ======  ==========  ==============================================
-0, 1    1,518 each  the top's ``clk`` flip-flops
+0       1,519       the top's ``clk`` flip-flops (1,518 before release
+                    2.0, which adds ``rebuild_fault`` to the top)
+1       1,518       the top's ``clk`` flip-flops
 2 to 5  1,441 each  one partition's ``clk`` flip-flops
 6       417         every ``ring_clk`` flip-flop, partitions first
 ======  ==========  ==============================================
