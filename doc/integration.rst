@@ -69,7 +69,7 @@ the top at slow in ``func`` reads:
    read_sdc atria_ics_func.sdc
 
 ``make handoff-trial`` runs this session for each mode and corner and holds
-the worst setup and hold slack within 2% of the ``clk`` period (0.174 ns)
+the worst setup and hold slack within 2% of the ``clk`` period (0.160 ns)
 of the top's sign-off run. On the build of runs ``signoff-solve_part-7`` and
 ``signoff-atria_ics-5`` the largest difference was 0.002 ns (run record
 "Hand-off trial").
@@ -85,17 +85,17 @@ partition clock pins are driven by a branch of their own from the middle of
 the band, and the top's tree is balanced against the partitions' internal
 latency. The chip's tree therefore sees one clock pin per clock, with the
 insertion below from the pin to every flip-flop and SRAM clock pin of both
-levels (flat clock report of run ``flat-5``, commit dd96d8e):
+levels (flat clock report of run ``flat-9``, release 2.0):
 
 ==============  ==========  ===================  ==========
 Clock           Corner      Insertion, ns        Skew, ns
 ==============  ==========  ===================  ==========
-``clk``         slow        2.234 to 2.776       0.543
-``clk``         typical     1.390 to 1.798       0.408
-``clk``         fast        0.931 to 1.244       0.313
-``ring_clk``    slow        0.986 to 1.407       0.421
-``ring_clk``    typical     0.608 to 0.910       0.302
-``ring_clk``    fast        0.399 to 0.629       0.230
+``clk``         slow        2.177 to 2.716       0.539
+``clk``         typical     1.351 to 1.778       0.427
+``clk``         fast        0.894 to 1.244       0.349
+``ring_clk``    slow        1.246 to 1.715       0.469
+``ring_clk``    typical     0.804 to 1.138       0.334
+``ring_clk``    fast        0.552 to 0.800       0.249
 ==============  ==========  ===================  ==========
 
 The budget is 5.1 ns of insertion and 0.8 ns of skew. The chip's tree should
@@ -256,16 +256,17 @@ Power
 =====
 
 Power comes from sign-off's simulation of the testbench's workload on the
-final netlists with extracted parasitics, at 115 MHz and the typical corner
-(runs ``signoff-atria_ics-5`` and ``signoff-solve_part-7``). The workload solves on hits with ``me_valid`` high, which is
-the block's busiest normal operation.
+final netlists with extracted parasitics, at 125 MHz and the typical corner
+(runs ``signoff-atria_ics-9`` and ``signoff-solve_part-11`` of release 2.0).
+The workload solves on hits with ``me_valid`` high, which is the block's
+busiest normal operation. At 115 MHz release 1.2 drew 38.42 mW and 5.76 mW.
 
 ==========================  ===========
 Level                       Power, mW
 ==========================  ===========
-``atria_ics`` with its      38.9
+``atria_ics`` with its      41.24
 four partitions
-one ``solve_part``          5.86
+one ``solve_part``          6.23
 ==========================  ===========
 
 Software start-up

@@ -962,4 +962,7 @@ IR drop, partition                         0.091%       about 0.10%    1.5%   ``
 =========================================  ===========  =============  =====  ============================
 
 The top's 0.484% is 5.81 mV, which becomes about 6.3 mV. Both drops stay
-far inside their share of the 3% over both levels.
+far inside their share of the 3% over both levels. Release 2.0's run of
+record measured 41.24 mW and 0.558% (6.70 mV) at the top and 6.23 mW and
+0.087% in a partition (runs ``signoff-atria_ics-9`` and
+``signoff-solve_part-11``).

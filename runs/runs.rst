@@ -472,3 +472,36 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - clock at global route within 0.03 ns of extraction (was 0.6 ns late)
      - Wire estimates calibrated
+   * - signoff-solve_part-11
+     - 06e6d85 (release 2.0's run of record)
+     - ``solve_part``
+     - ``make signoff THREADS=8 RECORD=1`` from an empty build at 8.000 ns: SIGNOFF PASS, 28 checks, the grade's goals among them
+     - +0.276
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 262,186 um2 cells, 54.1%, IR 0.087%, 6.23 mW; strict antenna 0 over 200
+     - Release 2.0
+   * - signoff-atria_ics-9
+     - same run
+     - ``atria_ics``
+     - whole sign-off at 8.000 ns: SIGNOFF PASS, 29 checks
+     - +0.179
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 461,023 um2 cells, IR 0.558%, 41.24 mW; strict antenna 2 over 200, none over 220
+     - Release 2.0
+   * - flat-9
+     - same run
+     - both
+     - own checks at 8.000 ns: all pass
+     - +0.179
+     - 0
+     - +0.067
+     - 
+     - 
+     - skew 0.539 ns, insertion 2.716 ns
+     - Release 2.0
