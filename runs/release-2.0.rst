@@ -75,6 +75,15 @@ further excerpts, the release bars, the hand-off trial, the strict antenna
 reading and the stage checksums with their layout fingerprints are in
 runs/release-2.0/.
 
+On the same build ``signoff run --release`` passed at both levels
+(``solve_part`` 29 checks, ``atria_ics`` 30), ``make handoff-trial`` timed
+the top from the hand-off folder within 4 ps of its sign-off (limit 0.160 ns),
+and ``make antenna-strict`` found no gate over 200 in the partition and two
+gate polygons at 200.4 at the top, on one flip-flop of the ring's flag
+synchronizer (``u_ring/u_flag_sync/meta[3]``), none over 220. ``make
+base-check`` against runs/release-2.0/checksums.txt passes on the build, 28
+databases by fingerprint and 10 files by checksum.
+
 Figures against release 1.2
 ---------------------------
 
