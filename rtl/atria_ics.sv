@@ -37,6 +37,7 @@ module atria_ics
   // Resets
   logic core_rst_n;
   logic ring_reset_n;
+  logic core_reset_ring_n;
 
   // Step
   logic                        step_accept;
@@ -242,6 +243,15 @@ module atria_ics
     .rebuild_done        (rebuild_done)
   );
 
+  // The core reset pin seen on ring_clk: asserted at once, released after two
+  // ring_clk edges. The mailbox counts it as busy.
+  ics_reset_sync u_core_reset_ring (
+    .clk       (ring_clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_reset_ring_n)
+  );
+
   ics_ring_top u_ring (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_reset_n),
@@ -251,6 +261,7 @@ module atria_ics
     .segment_out         (ring_chain[0]),
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .core_reset_ring_n   (core_reset_ring_n),
     .hit_event           (lookup_valid & lookup_hit),
     .miss_event          (lookup_valid & ~lookup_hit),
     .rebuild_event       (rebuild_done),

@@ -347,12 +347,16 @@ module gj_engine (
   assign miss_running = (phase != IDLE) & (phase != DRAIN) & ~fallback_build;
   assign cancel = flush_start & miss_running;
   assign start_hold = (phase == IDLE) & (fallback_pending | fallback_request);
+  // A ring stamp write granted in the same cycle wins over a miss: the miss
+  // is solved from slot 0 and starts nothing, so that no rebuild reads a
+  // matrix that the write has half updated.
   assign start_miss = (phase == IDLE)
                     & miss_valid
                     & ~flush_start
                     & ~fallback_pending
                     & ~fallback_request
                     & ~stamps_changed
+                    & ~stamp_write_request
                     & ~(latest_valid & (latest_state == miss_state));
 
   always_ff @(posedge clk or negedge rst_n) begin

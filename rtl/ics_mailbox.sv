@@ -21,6 +21,7 @@ module ics_mailbox
   // Core side
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                core_reset_ring_n,
   output logic                stamp_write_request,
   output logic [7:0]          stamp_write_address,
   output logic [31:0]         stamp_write_data,
@@ -52,9 +53,13 @@ module ics_mailbox
   logic [31:0] core_data;
 
   // Ring side handshake. The settle cycles after a ring reset count as busy,
-  // so an update in them is dropped and reported like any other.
+  // so an update in them is dropped and reported like any other. So does a
+  // core reset, seen on ring_clk from its assertion until two ring_clk edges
+  // after its release (core_reset_ring_n), so that no command is taken for a
+  // core in reset and a request that is high when the core leaves its reset
+  // was raised before it.
   assign ring_settled = (ring_settle == 2'd3);
-  assign mailbox_busy = ring_request | ring_acknowledge_seen | ~ring_settled;
+  assign mailbox_busy = ring_request | ring_acknowledge_seen | ~ring_settled | ~core_reset_ring_n;
   assign accept_update = update & (update_command != CMD_NONE) & ~mailbox_busy;
 
   ics_sync #(.WIDTH(1)) u_acknowledge_sync (

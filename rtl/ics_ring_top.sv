@@ -14,6 +14,7 @@ module ics_ring_top
 
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                core_reset_ring_n,
 
   input  logic                hit_event,
   input  logic                miss_event,
@@ -37,6 +38,9 @@ module ics_ring_top
 
   localparam int COUNT_W = 16;
   localparam int FLAGS = 7;
+  // {pivot fault, command dropped, fallback pending, stamps changed,
+  //  flush running, fallback ready, engine busy}
+  localparam logic [FLAGS-1:0] FLAGS_AT_RESET = 7'b0001100;
 
   logic [RING_TOP_BITS-1:0] segment;
   logic [RING_TOP_BITS-1:0] capture_word;
@@ -94,6 +98,7 @@ module ics_ring_top
     .update_dropped      (update_dropped),
     .clk                 (clk),
     .rst_n               (rst_n),
+    .core_reset_ring_n   (core_reset_ring_n),
     .stamp_write_request (stamp_write_request),
     .stamp_write_address (stamp_write_address),
     .stamp_write_data    (stamp_write_data),
@@ -106,13 +111,15 @@ module ics_ring_top
   );
 
   // Status counts and flags on clk. The flags are registered here so that
-  // every synchronizer starts from a flop.
+  // every synchronizer starts from a flop, and reset to their sources' reset
+  // values (flush running and stamps changed set), so that a capture while
+  // the core is in reset reads what the core will show when it leaves it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hits_gray <= '0;
       misses_gray <= '0;
       rebuilds_gray <= '0;
-      core_flags <= '0;
+      core_flags <= FLAGS_AT_RESET;
     end else begin
       if (hit_event) begin
         hits_gray <= gray_increment(hits_gray);

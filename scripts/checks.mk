@@ -87,7 +87,8 @@ check-dry-run-views:
 		|| { tail -20 $(CHECK_VIEWS)/atria_ics.log; exit 1; }
 	@echo "views of both levels from $(CHECK_DRY_STAGE).odb in $(CHECK_VIEWS)"
 
-# Flat timing: one sta session for each mode and corner, then the summary.
+# Flat timing: one sta session for each mode and corner, each judging setup
+# and hold, then the summary.
 # Arguments: output folder, extra environment, partition SPEF of a corner.
 define check_flat_timing
 	@rm -rf $(1)
@@ -108,7 +109,7 @@ flat-timing: $(CHECK_INPUTS)
 	@$(PYTHON) scripts/flat_timing.py $(CHECKS_OUT)/flat_timing --label "$(CHECK_LABEL)"
 
 # The bad input drops every hundredth net from the partition's parasitics and
-# raises the setup uncertainty of clk past its period
+# raises the setup and hold uncertainties of clk past its period
 FLAT_BAD = $(CHECKS_OUT)/flat_timing_bad
 flat-timing-bad: $(CHECK_INPUTS)
 	@mkdir -p $(FLAT_BAD)/spef
@@ -121,7 +122,7 @@ flat-timing-bad: $(CHECK_INPUTS)
 		cat $(FLAT_BAD)/result.txt; echo "flat timing passed a bad input"; exit 1; \
 	fi
 	@tail -1 $(FLAT_BAD)/result.txt
-	@for fault in "drivers without parasitics" "func setup at slow: WNS -"; do \
+	@for fault in "drivers without parasitics" "func setup at slow: WNS -" "func hold at slow: WNS -"; do \
 		grep -q "$$fault" $(FLAT_BAD)/result.txt || { echo "flat timing missed: $$fault"; exit 1; }; \
 	done
 	@echo "flat timing failed the bad input on both planted faults, see $(FLAT_BAD)/result.txt"

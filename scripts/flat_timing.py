@@ -16,18 +16,20 @@ HARMLESS_WARNINGS = [
 ]
 
 LINE_FORMS = {
-    "session": re.compile(r"session (\w+) (\w+) (setup|hold) clocks (built|none)$"),
+    "session": re.compile(r"session (\w+) (\w+) clocks (built|none)$"),
     "unannotated": re.compile(r"unannotated (\d+)( .*)?$"),
     "slack": re.compile(r"slack (setup|hold) wns (-?\d+\.\d+) tns (-?\d+\.\d+)$"),
     "crossing": re.compile(r"crossing (setup|hold) (-?\d+\.\d+) (\S+) (\S+)$"),
     "done": re.compile(r"done$"),
 }
+CHECKS = ("setup", "hold")
 
 
 def read_session(folder, mode, corner, failures):
+    """Setup and hold of one session, or None where it cannot be read."""
     summary = folder / f"{mode}_{corner}.txt"
     log = folder / f"{mode}_{corner}.log"
-    result = {"mode": mode, "corner": corner, "crossing": []}
+    result = {"mode": mode, "corner": corner, "wns": {}, "tns": {}, "crossing": {check: [] for check in CHECKS}}
     if not log.is_file():
         failures.append(f"{mode} {corner}: no {log}")
         return None
@@ -51,26 +53,29 @@ def read_session(folder, mode, corner, failures):
         if kind == "session":
             if (match[1], match[2]) != (mode, corner):
                 failures.append(f"{mode} {corner}: summary names session {match[1]} {match[2]}")
-            result["check"] = match[3]
-            result["clocks"] = match[4]
+            result["clocks"] = match[3]
         elif kind == "unannotated":
             result["unannotated"] = int(match[1])
             result["unannotated_names"] = (match[2] or "").strip()
         elif kind == "slack":
-            result["wns"] = float(match[2])
-            result["tns"] = float(match[3])
+            result["wns"][match[1]] = float(match[2])
+            result["tns"][match[1]] = float(match[3])
         elif kind == "crossing":
-            result["crossing"].append((float(match[2]), match[3], match[4]))
+            result["crossing"][match[1]].append((float(match[2]), match[3], match[4]))
         else:
             result["done"] = True
 
-    for key in ("check", "unannotated", "wns", "done"):
+    for key in ("clocks", "unannotated", "done"):
         if key not in result:
             failures.append(f"{mode} {corner}: the summary has no {key} line, the session did not finish")
             return None
-    if not result["crossing"]:
-        failures.append(f"{mode} {corner}: no path across a partition boundary")
-        return None
+    for check in CHECKS:
+        if check not in result["wns"]:
+            failures.append(f"{mode} {corner}: the summary has no {check} slack")
+            return None
+        if not result["crossing"][check]:
+            failures.append(f"{mode} {corner}: no {check} path across a partition boundary")
+            return None
     return result
 
 
@@ -88,31 +93,35 @@ def main():
             results.append(result)
 
     print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ns':>9} {'TNS ns':>11} {'crossing ns':>11}  worst crossing endpoint")
+    figures = []
+    crossings = []
     for result in results:
-        slack, start, end = min(result["crossing"])
-        print(f"{result['mode']:6} {result['corner']:6} {result['check']:6} {result['wns']:9.3f} "
-              f"{result['tns']:11.3f} {slack:11.3f}  {end} (from {start})")
-        where = f"{result['mode']} {result['check']} at {result['corner']}"
-        if result["wns"] < 0:
-            failures.append(f"{where}: WNS {result['wns']:.3f} ns, TNS {result['tns']:.3f} ns")
+        for check in CHECKS:
+            wns, tns = result["wns"][check], result["tns"][check]
+            slack, start, end = min(result["crossing"][check])
+            crossings.append(slack)
+            print(f"{result['mode']:6} {result['corner']:6} {check:6} {wns:9.3f} "
+                  f"{tns:11.3f} {slack:11.3f}  {end} (from {start})")
+            where = f"{result['mode']} {check} at {result['corner']}"
+            if wns < 0:
+                failures.append(f"{where}: WNS {wns:.3f} ns, TNS {tns:.3f} ns")
+            figures.append(f"{result['mode']} {check} at {result['corner']} WNS {wns:.3f}")
         if result["unannotated"]:
-            failures.append(f"{where}: {result['unannotated']} loaded drivers without parasitics "
-                            f"({result['unannotated_names']})")
+            failures.append(f"{result['mode']} at {result['corner']}: {result['unannotated']} loaded drivers "
+                            f"without parasitics ({result['unannotated_names']})")
     clocks = sorted({result["clocks"] for result in results})
 
     for failure in failures:
         print(f"  {failure}")
 
-    figures = ", ".join(
-        f"{result['mode']} {result['check']} WNS {result['wns']:.3f} TNS {result['tns']:.3f}" for result in results)
-    worst_crossing = min((slack for result in results for slack, _, _ in result["crossing"]), default=None)
-    crossing = f", worst crossing {worst_crossing:.3f} ns" if worst_crossing is not None else ""
+    crossing = f", worst crossing {min(crossings):.3f} ns" if crossings else ""
     notes = [args.label] if args.label else []
     if "none" in clocks:
         notes.append("ideal clocks")
     label = f" ({', '.join(notes)})" if notes else ""
     verdict = "FAIL" if failures or len(results) != len(SESSIONS) else "PASS"
-    print(f"flat timing {verdict}{label}: {figures or 'no session read'}{crossing}, {len(failures)} failures")
+    print(f"flat timing {verdict}{label}: {', '.join(figures) or 'no session read'}{crossing}, "
+          f"{len(failures)} failures")
     return 1 if verdict == "FAIL" else 0
 
 

@@ -26,11 +26,9 @@ set summary_path [env_or SUMMARY build/checks/flat_timing/${mode}_$corner.txt]
 set paths_path [env_or PATHS build/checks/flat_timing/${mode}_${corner}_paths.rpt]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
-# Setup is judged at the slow corner and hold at the fast one
-switch -- $corner {
-    slow { set check setup; set side max }
-    fast { set check hold; set side min }
-    default { error "flat_timing: no check is judged at corner $corner" }
+# Setup and hold are both judged at each corner
+if {$corner ni {slow fast}} {
+    error "flat_timing: no corner $corner"
 }
 
 # Cells from the platform copy that the flow and sign-off read, SRAMs from the kit
@@ -67,7 +65,7 @@ if {$::clock_tree_built} {
 
 file mkdir [file dirname $summary_path]
 set summary [open $summary_path w]
-puts $summary "session $mode $corner $check clocks $clock_tree"
+puts $summary "session $mode $corner clocks $clock_tree"
 
 # Nets without parasitics. An SRAM output that drives nothing has no net in
 # the SPEF, so only a driver with loads counts.
@@ -92,31 +90,34 @@ foreach line [split $annotation \n] {
 }
 puts $summary "unannotated [llength $unannotated] [lrange $unannotated 0 9]"
 
-# Worst slack and total negative slack
-set worst [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
-set total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
-puts $summary "slack $check wns $worst tns $total"
-
-# Paths through a partition's pins
 set boundary [get_pins [lmap instance $partitions {string cat $instance /*}]]
-set crossing [find_timing_paths -through $boundary -path_delay $side -group_path_count 5 \
-    -endpoint_path_count 1 -sort_by_slack]
-if {![llength $crossing]} {
-    error "flat_timing: no timed path crosses a partition boundary"
-}
-foreach path [lrange $crossing 0 4] {
-    set slack [format %.3f [get_property $path slack]]
-    set from [get_full_name [get_property $path startpoint]]
-    set to [get_full_name [get_property $path endpoint]]
-    puts $summary "crossing $check $slack $from $to"
-}
-
 sta::redirect_file_begin $paths_path
-puts "Worst $check paths across a partition boundary, $mode at $corner"
-report_checks -through $boundary -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
-    -fields {fanout cap slew} -digits 3
-puts "\nWorst $check endpoints, $mode at $corner"
-report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end
+foreach {check side} {setup max hold min} {
+    # Worst slack and total negative slack
+    set worst [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    set total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+    puts $summary "slack $check wns $worst tns $total"
+
+    # Paths through a partition's pins
+    set crossing [find_timing_paths -through $boundary -path_delay $side -group_path_count 5 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $crossing]} {
+        error "flat_timing: no timed $check path crosses a partition boundary"
+    }
+    foreach path [lrange $crossing 0 4] {
+        set slack [format %.3f [get_property $path slack]]
+        set from [get_full_name [get_property $path startpoint]]
+        set to [get_full_name [get_property $path endpoint]]
+        puts $summary "crossing $check $slack $from $to"
+    }
+
+    puts "Worst $check paths across a partition boundary, $mode at $corner"
+    report_checks -through $boundary -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+        -fields {fanout cap slew} -digits 3
+    puts "\nWorst $check endpoints, $mode at $corner"
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end
+    puts ""
+}
 sta::redirect_file_end
 
 puts $summary "done"

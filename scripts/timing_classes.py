@@ -19,7 +19,7 @@ CLASSES = {
         ("banks", r"", r"^g_bank\[\d+\]\.bank/"),
     ],
     "atria_ics": [
-        ("resets", r"^(rst_n|ring_rst_n|u_core_reset/|u_ring_reset/)", r""),
+        ("resets", r"^(rst_n|ring_rst_n|u_core_reset/|u_ring_reset/|u_core_reset_ring/)", r""),
         ("broadcast and refill into the partitions", r"", r"^u_part\d/(sv_|rf_)"),
         ("returns from the partitions", r"^u_part\d/rs_", r""),
         ("output mux", r"", r"^(ob_|u_collect/)"),

@@ -90,3 +90,10 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.meta", "u_ring_reset.released"]
 modes = ["func"]
 reason = "ring reset pin into its synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_ring.meta", "u_core_reset_ring.released"]
+modes = ["func"]
+reason = "core reset pin into its synchronizer on ring_clk, which holds the mailbox busy while the core is in reset"

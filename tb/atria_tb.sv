@@ -1479,7 +1479,8 @@ module atria_tb;
     command(CMD_CLEAR, 8'd0, 32'd0);
 
     // Updates in the first ring cycle after a core reset ends, which may be
-    // taken for one raised before it, and two ring cycles later, which must run
+    // ignored (update dropped) or taken for one raised before it, and two ring
+    // cycles later, which must run
     for (int attempt = 0; attempt < 2; attempt++) begin
       logic [42:0] word = {CMD_SHIFT, 8'd0, attempt == 0 ? 32'd9 : 32'd5};
       int early = (attempt == 0) ? 0 : 2;
@@ -1501,8 +1502,9 @@ module atria_tb;
       @(posedge ring_clk);
       ring_idle(1);
       wait_mailbox();
-      dropped = status_top[ST_COMMAND_DROPPED];
-      $display("shift command %0d after a core reset: command dropped %b", attempt, dropped);
+      dropped = status_top[ST_COMMAND_DROPPED] | status_top[ST_UPDATE_DROPPED];
+      $display("shift command %0d after a core reset: command dropped %b, update dropped %b", attempt,
+               status_top[ST_COMMAND_DROPPED], status_top[ST_UPDATE_DROPPED]);
       if (attempt == 1 && dropped)
         fail("a command issued after a core reset had settled was dropped");
       shift_now = dropped ? 0 : (attempt == 0 ? 9 : 5);
