@@ -95,7 +95,8 @@ Top segment, as applied by ``ring_update``:
 Bits       Field     Meaning
 =========  ========  ======================================================
 63 to 61   command   0 none, 1 stamp write, 2 set output shift, 3 flush,
-                     4 fallback build, 5 clear status, 6 and 7 no effect
+                     4 fallback build, 5 clear status, 6 and 7
+                     acknowledged without effect
 60 to 53   address   stamp SRAM address (command 1)
 52 to 21   data      stamp word (command 1), output shift in 25 to 21
                      (command 2)
@@ -131,9 +132,10 @@ Partition segment, as loaded by ``ring_capture``: bits 15 to 0 hold the
 partition's saturation count (solves with any saturated result, wrapping).
 ``ring_update`` has no effect on a partition segment.
 
-Commands take effect in the core domain a few ``clk`` cycles after the update
-(the handshake is in the specification under Ring). Set output shift applies
-to steps accepted after it executes. Clear status clears command dropped and
+The core takes a command at the fourth or fifth ``clk`` edge after the
+``ring_update`` edge (a stamp write then waits while the engine reads the
+stamp SRAM), and set output shift applies to steps accepted after that edge.
+The handshake is in the specification under Ring. Clear status clears command dropped and
 pivot fault, and the update that carries it clears update dropped.
 
 In release 1.1 a miss rebuild that met a non-positive pivot was counted
@@ -171,6 +173,8 @@ Second fallback build while one is pending     No further effect.
 Fallback build command while one runs          A second build follows the running one.
 Miss and fallback build command in one cycle   The fallback build wins. The miss is solved
 with the engine idle                           from slot 0 and starts nothing.
+Miss and ring stamp write in one cycle with    The stamp write wins. The miss is solved from
+the engine idle                                slot 0 and starts nothing.
 Flush in the cycle of a validating tag write   The write lands and the flush then clears
                                                every tag. The rebuild does not count as
                                                validated.
@@ -194,7 +198,10 @@ Non-positive pivot in a fallback build         The build completes and sets fall
 Ring reset during traffic                      Traffic continues. A command not yet executed
                                                is cancelled (command dropped set).
 Core reset during a ring transfer              The ring keeps shifting. A pending command is
-                                               acknowledged without effect.
+                                               acknowledged without effect (command dropped
+                                               set). An update while ``rst_n`` is low or at
+                                               the first two ``ring_clk`` edges after its
+                                               release is ignored (update dropped set).
 ``ring_capture`` and ``ring_update`` together  Capture only.
 =============================================  ================================================
 

@@ -23,7 +23,9 @@ specification.
 The core clock ``clk`` runs at up to 115 MHz (8.695 ns), the specification's
 longest period. Release 2.0 adds a grade at 125 MHz (8.000 ns), with the same
 behaviour at every port (see "The 125 MHz grade"). The ring clock ``ring_clk``
-runs at up to 25 MHz and is asynchronous to ``clk``.
+runs at up to 25 MHz and is asynchronous to ``clk``. ``ring_clk`` may stop
+between edges, and a capture shows the core's status as sampled two
+``ring_clk`` edges earlier.
 
 Normal operation
 ================
@@ -123,6 +125,9 @@ an edge only when all of these hold:
 * no step was accepted in the last ``SOLVE_CYCLES`` - 1 cycles,
 * the solves in flight plus the occupied output-buffer entries are fewer than
   ``OUT_DEPTH``.
+
+Misses are taken at the same rate as hits, and with ``ob_ready`` low exactly
+``OUT_DEPTH`` steps are taken.
 
 Every solve in flight owns a buffer entry, so the depth is the round trip over
 the interval, rounded up. The round trip runs from acceptance to the edge at
@@ -260,10 +265,11 @@ Inverse rebuild and the cache protocol
 
 The Gauss-Jordan engine (``gj_engine``) starts a rebuild of S on a miss on S
 only when all of these hold: the engine is idle, no flush or fallback build is
-pending or running, the stamps-changed flag is clear, and S differs from the
-state of the engine's latest rebuild. The latest rebuild state is forgotten at
-a flush and at core reset. A miss that starts nothing is still solved from
-slot 0.
+pending or running, the stamps-changed flag is clear, no ring stamp write is
+granted in the same cycle, and S differs from the state of the engine's latest
+rebuild. The latest rebuild state is forgotten at a flush and at core reset.
+A fallback build leaves it unchanged. A miss that starts nothing is still
+solved from slot 0.
 
 A rebuild runs in this order, and the order is what keeps a hit from ever
 reading a half-written slot.
@@ -284,7 +290,8 @@ reading a half-written slot.
    partition, at most one word every two cycles to any one partition.
 6. When every refill word has been written into its bank in every
    partition, write the way valid with tag S and point the set's LRU bit at
-   the other way. The rebuild counter increments.
+   the other way. The rebuild counter increments. The engine is idle from
+   the edge of this tag write, and of a discarding one.
 
 The compare stage also takes an engine tag write to the same set into
 account when that write lands after the lookup's tag read and no later than
@@ -346,7 +353,9 @@ Flush
 A flush (ring command, and always after a core reset) writes every tag word
 invalid, clears every LRU bit and the engine's latest rebuild state, and
 cancels a miss rebuild in progress, which then never validates its tag (a
-validating write still waiting for the tag port is withdrawn). It starts once
+validating write still waiting for the tag port is withdrawn). A cancelled
+rebuild stops when the flush starts, so the first miss after the flush can
+start the next one. It starts once
 the lookup pipeline and the miss pulse are empty, and holds ``me_ready`` low
 while it runs: 64 tag writes, and at most 80 cycles in all when it starts
 idle. A flush command during a flush
@@ -378,8 +387,9 @@ Stamps-changed flag
 The core-domain stamps-changed flag is set by core reset, by every stamp
 write and by a discarded rebuild, and cleared by the flush command. Stamp
 writes wait while the engine reads the stamp SRAM, in a miss rebuild or a
-fallback build. While the flag is set no miss rebuild starts, so no inverse
-is built from a half-updated matrix. Misses are then solved from slot 0. In
+fallback build. While the flag is set no miss rebuild starts, and none starts
+in the cycle in which a stamp write is granted, so no inverse is built from a
+half-updated matrix. Misses are then solved from slot 0. In
 release 1.1 no rebuild was discarded, so only core reset and stamp writes
 set the flag.
 
@@ -412,7 +422,8 @@ A daisy-chained shift ring on ``ring_clk`` passes through the top's segment
 edge of ``ring_clk``:
 
 * with ``ring_capture`` high, every segment loads its status,
-* else with ``ring_update`` high, every segment applies its contents,
+* else with ``ring_update`` high, every segment applies its contents and
+  keeps them,
 * else every segment shifts by one bit toward ``ring_out``.
 
 Within a segment, bits enter at the most significant end and leave from bit 0.
@@ -432,8 +443,8 @@ Mailbox
 The top segment is a mailbox for commands. On ``ring_update`` the ring side
 takes the command, address and data into holding flip-flops that have no reset
 and raises its request, but only if the mailbox is free (request low and the
-synchronized acknowledge low) and the ring side is not within three cycles of
-its own reset. An update while the mailbox is occupied is ignored: the held
+synchronized acknowledge low), the ring side is not within three cycles of
+its own reset, and the core is out of reset. An update while the mailbox is occupied is ignored: the held
 command is unchanged and the sticky update-dropped bit is set. A command code
 of 0 is not a command and is ignored without effect.
 
@@ -443,8 +454,9 @@ write waits while the engine reads the stamp SRAM, a fallback build is taken
 as pending) and raises its acknowledge. The ring side then drops its request,
 the core drops its acknowledge, and the mailbox is free again once the ring
 side sees the acknowledge low. Status reports mailbox busy (request or
-synchronized acknowledge high) separately from engine busy, and software must
-poll it before the next command.
+synchronized acknowledge high, a ring side within three cycles of its reset,
+or a core in reset) separately from engine busy, and software must poll it
+before the next command.
 
 Resets and the mailbox
 ----------------------
@@ -460,7 +472,15 @@ change only on that side's clock.
   normally: its acknowledge falls, and it is never repeated. After its reset,
   the ring side waits three cycles before it accepts an update, so that its
   synchronized acknowledge is true.
-* A core reset clears the acknowledge. After the reset the core waits three
+* A core reset clears the acknowledge. The ring side sees the core in reset
+  through a synchronizer of the ``rst_n`` pin on ``ring_clk``, which is
+  asserted with the pin and released at the second rising edge of
+  ``ring_clk`` after the pin rises. Until then mailbox busy reads 1 and an
+  update is ignored like one to a busy mailbox, so update dropped is set
+  unless the command code is 0. An update at the third edge or later is
+  taken normally. While the core is in reset, captures read flush running and
+  stamps changed as 1 and the core's other status bits as 0, which are the
+  values that the core starts from. After the reset the core waits three
   cycles for its synchronized request to settle. A request that is still high
   then was raised before the reset, so the core acknowledges it without
   executing it and sets the command-dropped bit, even if the command had
@@ -468,15 +488,18 @@ change only on that side's clock.
   the handshake normally. A command is therefore never repeated and never
   invented, and neither side hangs.
 
-Both dropped bits are sticky and cleared by the clear-status command. Every
-command is also idempotent, so software can reissue a dropped one.
+Both dropped bits are sticky and cleared by the clear-status command, and
+update dropped also by a ring reset. Every command is also idempotent, so
+software can reissue a dropped one.
 
 Leaving a ring reset takes a fixed number of ``ring_clk`` edges. We number
 the rising edges at which ``ring_rst_n`` is high from 1, starting after its
 last low. The ring reset synchronizer releases the ring side at edge 2, so at
 edges 1 and 2 every segment and the mailbox are still in reset, and
 ``ring_in``, ``ring_capture`` and ``ring_update`` have no effect. From edge 3
-on the segments capture, update and shift as usual. Edges 3, 4 and 5 are the
+on the segments capture, update and shift as usual. A capture at edge 3 or 4
+reads 0 for every count and every status bit that crosses from the core.
+From edge 5 on it reads the core's status. Edges 3, 4 and 5 are the
 mailbox's three settle cycles. In them mailbox busy reads 1 and an update is
 ignored like one to a busy mailbox, so update dropped is set unless the
 command code is 0. An update at edge 6 or later is taken normally. For
@@ -492,7 +515,8 @@ two-flop synchronizers. Each count changes at most once in eight ``clk``
 cycles, so a sample is always the old or the new value. Single status bits
 cross through two-flop synchronizers. A core reset takes every count to zero
 at once, which can change several bits together, so a capture within two
-``ring_clk`` cycles of a core reset may read any count.
+``ring_clk`` cycles of a core reset may read any count, and each status bit
+its value from before the reset.
 
 Resets
 ======
@@ -513,18 +537,26 @@ core (``rst_n``) alone    Every core-domain register is cleared: steps in
                           counters return to 0. The post-reset flush runs.
                           The stamp SRAM and bank contents are undefined. The
                           ring keeps shifting, and a pending mailbox command
-                          is acknowledged without effect.
-ring (``ring_rst_n``)     Every ring segment, the request and the ring-side
-alone                     synchronizers are cleared. Configuration,
-                          traffic, the cache and the core-domain status are
-                          unchanged. A command not yet executed is cancelled.
+                          is acknowledged without effect. While ``rst_n`` is
+                          low and at the first two ``ring_clk`` edges after
+                          its release, mailbox busy reads 1 and an update is
+                          ignored and sets update dropped. Status reads flush
+                          running and stamps changed as 1 while ``rst_n`` is
+                          low.
+ring (``ring_rst_n``)     Every ring segment, the request, update dropped and
+alone                     the ring-side synchronizers are cleared.
+                          Configuration, traffic, the cache and the
+                          core-domain status are unchanged (read as 0 by
+                          captures at edges 3 and 4). A command not yet
+                          executed is cancelled.
 ========================  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``me_ready`` is low during a core reset and until the flush after it has ended
 and the fallback is ready, and ``ring_update`` is ignored during a ring reset
-and at the first five rising edges of ``ring_clk`` after it (see Resets and
-the mailbox).
+and at the first five rising edges of ``ring_clk`` after it, and during a
+core reset and at the first two rising edges of ``ring_clk`` after it (see
+Resets and the mailbox).
 
 Clocks, scan and modes
 ======================

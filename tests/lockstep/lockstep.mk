@@ -25,7 +25,7 @@ define lockstep_build
 		> $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; echo "failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: lockstep lockstep-bad lockstep-formal lockstep-formal-bad lockstep-reference
+.PHONY: lockstep lockstep-bad lockstep-repaired lockstep-formal lockstep-formal-bad lockstep-reference
 
 $(LOCKSTEP_OUT)/obj/lockstep_tb: design.json $(call rtl_files,design.json) $(LOCKSTEP_REFERENCE)/files.txt \
 		$(LOCKSTEP_REFERENCE_FILES) $(LOCKSTEP_BENCH) $(LOCKSTEP_MODELS) tests/lockstep/lockstep.mk
@@ -50,6 +50,13 @@ $(LOCKSTEP_BAD)/obj/lockstep_tb: $(LOCKSTEP_BAD)/src/design.json $(LOCKSTEP_REFE
 lockstep-bad: $(LOCKSTEP_BAD)/obj/lockstep_tb $(LOCKSTEP_DATA)
 	$(PYTHON) tests/lockstep/run_lockstep.py --binary $< --logs $(LOCKSTEP_BAD)/logs --jobs $(THREADS) \
 		--seeds 1 --cycles 60000 --expect-mismatch ob_valid
+
+# A core reset held while software runs its start-up, where the design and
+# release 1.2 are meant to differ: both must be seen to part on ring_out,
+# with the update and the capture that differ counted
+lockstep-repaired: $(LOCKSTEP_OUT)/obj/lockstep_tb $(LOCKSTEP_DATA)
+	$(PYTHON) tests/lockstep/run_lockstep.py --binary $< --logs $(LOCKSTEP_OUT)/repaired --jobs $(THREADS) \
+		--seeds 1,2 --cycles 20000 --plusarg held_reset --expect-mismatch ring_out --expect-event "repaired updates" --expect-event "repaired captures"
 
 # Equivalence with the reference under eqy. It takes far longer than CI
 # allows, so it runs only by hand.

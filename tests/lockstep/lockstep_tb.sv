@@ -133,6 +133,15 @@ module lockstep_tb;
   longint core_resets = 0;
   longint ring_resets = 0;
 
+  // Cases where the two designs are meant to differ, counted inside them:
+  // a miss that 1.2 starts in the cycle of a stamp write grant, an update
+  // that 1.2 takes while the core is in reset or within two ring_clk edges
+  // of its release, and a capture of core flags that differ while the core
+  // is in reset
+  longint repaired_races = 0;
+  longint repaired_updates = 0;
+  longint repaired_captures = 0;
+
   // Reporting
 
   task automatic finish_run();
@@ -146,6 +155,8 @@ module lockstep_tb;
     $display("events: shift sets %0d, status clears %0d, other commands %0d, dropped updates %0d, status reads %0d",
              shift_sets, status_clears, other_commands, dropped_updates, status_reads);
     $display("events: core resets %0d, ring resets %0d", core_resets, ring_resets);
+    $display("events: repaired races %0d, repaired updates %0d, repaired captures %0d", repaired_races,
+             repaired_updates, repaired_captures);
     if (mismatches == 0 && bench_errors == 0) begin
       if (hits == 0) bench_error("no hit seen");
       if (misses == 0) bench_error("no miss seen");
@@ -177,7 +188,7 @@ module lockstep_tb;
 
   task automatic mismatch(string port, string new_value, string ref_value);
     mismatches++;
-    $display("MISMATCH cycle %0d port %s: 2.0 %s, 1.2 %s", cycle, port, new_value, ref_value);
+    $display("MISMATCH cycle %0d port %s: rtl %s, 1.2 %s", cycle, port, new_value, ref_value);
   endtask
 
   // Comparison. Every port is read a quarter period after each clock edge,
@@ -198,6 +209,8 @@ module lockstep_tb;
   endtask
 
   always @(posedge clk) begin
+    if (dut.u_engine.start_miss !== reference.u_engine.start_miss)
+      repaired_races++;
     cycle++;
     #(clk_period / 4.0);
     compare_core();
@@ -219,6 +232,10 @@ module lockstep_tb;
   end
 
   always @(posedge ring_clk) begin
+    if (dut.u_ring.u_mailbox.accept_update !== reference.u_ring.u_mailbox.accept_update)
+      repaired_updates++;
+    if (ring_capture && dut.u_ring.flags_seen !== reference.u_ring.flags_seen)
+      repaired_captures++;
     ring_cycles++;
     #(ring_period / 4.0);
     if (new_ring_out !== ref_ring_out) begin
@@ -559,15 +576,36 @@ module lockstep_tb;
     start_up(1'b0);
   endtask
 
+  // Core reset held while software runs its start-up on the ring, a case in
+  // which the designs are meant to differ (run only with +held_reset)
+  task automatic held_reset_episode();
+    rst_n = 1'b0;
+    core_resets++;
+    needs_start_up = 1'b1;
+    counts_reset = 1'b1;
+    fork
+      begin
+        ring_send(CMD_STAMP, 8'd0, config_words[0]);
+        ring_idle(8);
+        read_status();
+      end
+      #(3000 * clk_period);
+    join
+    rst_n = 1'b1;
+    start_up(1'b1);
+  endtask
+
   // Main
 
   int seed = 1;
+  logic held_reset = 1'b0;
   real limit_us = 0.0;
   longint traffic_start = 0;
   logic [4:0] forced = '0;
 
   initial begin
     void'($value$plusargs("cycles=%d", run_cycles));
+    held_reset = $test$plusargs("held_reset");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     limit_us = run_cycles * clk_period * 4.0 / 1000.0 + 2000.0;
@@ -604,6 +642,8 @@ module lockstep_tb;
     // Random ring traffic, with each rare class forced once if the draw
     // has not brought it by its point in the run
     traffic_start = cycle;
+    if (held_reset)
+      held_reset_episode();
     while (cycle - traffic_start < run_cycles && !finished) begin
       if (backpressure_cycles == 0 && cycle - traffic_start > run_cycles / 5) begin
         offer_percent = 100;

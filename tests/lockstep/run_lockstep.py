@@ -17,9 +17,9 @@ MISMATCH = re.compile(r"^MISMATCH cycle (\d+) port (\w+):")
 FINISH = re.compile(r"^- \S+:\d+: Verilog \$finish$")
 
 
-def run(binary, seed, cycles, ring_ns, logs, timeout):
+def run(binary, seed, cycles, ring_ns, logs, timeout, plusargs):
     log = os.path.join(logs, f"seed{seed}.log")
-    command = [binary, "+verilator+quiet", f"+seed={seed}", f"+cycles={cycles}", f"+ring_ns={ring_ns}"]
+    command = [binary, "+verilator+quiet", f"+seed={seed}", f"+cycles={cycles}", f"+ring_ns={ring_ns}"] + plusargs
     start = time.monotonic()
     with open(log, "w") as handle:
         try:
@@ -50,6 +50,9 @@ def main():
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds a seed may take")
     parser.add_argument("--expect-mismatch", metavar="PORT",
                         help="pass only if every run fails with a mismatch on PORT")
+    parser.add_argument("--expect-event", metavar="NAME", action="append", default=[],
+                        help="with --expect-mismatch, also require a count above 0 of the event NAME")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for the bench, without +")
     args = parser.parse_args()
 
     if not os.access(args.binary, os.X_OK):
@@ -59,7 +62,8 @@ def main():
     periods = args.ring_ns.split(",")
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run, args.binary, seed, args.cycles, periods[i % len(periods)], args.logs,
-                               args.timeout) for i, seed in enumerate(seeds)]
+                               args.timeout, ["+" + plusarg for plusarg in args.plusarg])
+                   for i, seed in enumerate(seeds)]
         results = [future.result() for future in futures]
 
     failed = []
@@ -80,6 +84,13 @@ def main():
                 failed.append(f"seed {seed} did not fail")
             elif args.expect_mismatch not in ports:
                 failed.append(f"seed {seed} failed without a mismatch on {args.expect_mismatch}")
+            for name in args.expect_event:
+                if name not in result["events"]:
+                    failed.append(f"seed {seed} reported no count of {name}")
+                elif result["events"][name] == 0:
+                    failed.append(f"seed {seed} counted no {name}")
+                else:
+                    print(f"seed {seed}: {name} {result['events'][name]}")
             continue
         match = PASS.match(result["lines"][-1]) if result["lines"] else None
         if result["code"] is None:
@@ -97,7 +108,8 @@ def main():
             print(f"run_lockstep: {message}")
         sys.exit(1)
     if args.expect_mismatch:
-        print(f"run_lockstep: every seed failed with a mismatch on {args.expect_mismatch}, as it must")
+        events = f" after counting {' and '.join(args.expect_event)}" if args.expect_event else ""
+        print(f"run_lockstep: every seed failed with a mismatch on {args.expect_mismatch}{events}, as it must")
         return
     print("events over all seeds: " + ", ".join(f"{name} {count}" for name, count in totals.items()))
     print(f"LOCKSTEP PASS: {len(results)} seeds, {total_cycles} clk cycles compared")
