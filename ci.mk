@@ -6,12 +6,13 @@ CI_OUT := $(OUT_ROOT)/ci
 .PHONY: ci ci-signoff ci-signoff-part ci-early ci-early-solve_part ci-early-atria_ics bench lanes model model-test lint
 
 # The test command: bench, mutants and lock at both levels, the partition's
-# extra bench on the RTL and on its surviving mutants, the lockstep
+# extra bench on the RTL and on its surviving mutants, the top's extra bench
+# on the RTL and on release 1.2's, where it must fail, the lockstep
 # comparison with release 1.2's RTL, its failing case and the held core
 # reset where the two differ, model tests,
 # the partition through placement with its checks, the diode-join check's
 # cases, early constraint checks
-ci: ci-signoff ci-signoff-part extra-bench-mutants lockstep lockstep-bad lockstep-repaired model-test lint ci-flow diode-joins-cases ci-early lanes
+ci: ci-signoff ci-signoff-part extra-bench-mutants extra-bench-top extra-bench-top-old lockstep lockstep-bad lockstep-repaired model-test lint ci-flow diode-joins-cases ci-early lanes
 	@echo "CI PASS"
 
 ci-signoff:

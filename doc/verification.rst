@@ -351,10 +351,14 @@ holds ``solve_interval_cycles`` x ``mac_lanes`` at most 64 and
 Lockstep comparison with release 1.2
 ====================================
 
-Release 2.0 must behave exactly as release 1.2 at every port, cycle for
-cycle, while its RTL is restructured for the 125 MHz grade. The bench above
-cannot show that, because it accepts a hit or a miss wherever a rebuild
-races a step and it does not hold the latency to a figure. We therefore keep
+The block must behave exactly as release 1.2 at every port, cycle for
+cycle, except in two cases that the RTL now repairs: a miss in the cycle in
+which a ring stamp write is granted (1.2 starts a rebuild that reads a
+half-updated matrix), and a core reset while software works on the ring
+(1.2 takes an update for the core in reset and loses it, and its status
+reads flush running and stamps changed as 0). The bench above cannot show
+the rest, because it accepts a hit or a miss wherever a rebuild races a
+step and it does not hold the latency to a figure. We therefore keep
 release 1.2's RTL as a reference and run it beside the RTL of the checkout
 on the same inputs.
 
@@ -449,7 +453,19 @@ ring commands          counted by code as they are sent: stamp writes (the
 dropped updates        update dropped read after a second, early update
 resets                 assertions of ``rst_n`` (core resets) and
                        ``ring_rst_n`` (ring resets)
+repaired races         ``clk`` edges at which the engines' ``start_miss``
+                       differ (the first repair)
+repaired updates       ``ring_clk`` edges at which the mailboxes'
+                       ``accept_update`` differ (the second repair)
+repaired captures      captures at which the synchronized core flags differ
+                       (the second repair)
 =====================  ======================================================
+
+The last three are read inside both designs, so that a run shows whether its
+traffic reached a repaired case. In the six seeds below all three are 0: the
+random traffic holds a core reset for at most nine ``clk`` cycles and never
+placed a miss on the grant of a stamp write, so every compared cycle is one
+where the two designs must agree.
 
 ``tests/lockstep/run_lockstep.py`` runs each seed as a simulation of its
 own and fails unless every run ends with ``LOCKSTEP PASS``. ``make
@@ -480,6 +496,14 @@ set-shift and 60 clear-status commands, 8 commands of codes 0, 6 and 7 and
 flushes, stamp writes and discards keep stopping rebuilds and a rebuild
 takes several thousand cycles.
 
+``make lockstep-repaired`` runs seeds 1 and 2 with ``+held_reset``, which
+holds ``rst_n`` low for 3,000 ``clk`` cycles right after start-up while the
+ring sends a stamp write and reads status. It passes only if every seed
+fails with a mismatch on ``ring_out`` and has counted a repaired update and
+a repaired capture, so the counters and the second repair are both seen at
+work. The first repair is shown at the ports by the top's extra bench
+(Top extra bench).
+
 ``make lockstep-bad`` applies ``tests/cases/lockstep_bad/ob_valid_delay.patch``
 to a copy of the RTL with ``scripts/eco_source.py``. The patch puts one more
 register stage behind ``ob_valid``, ``ob_voltage`` and ``ob_hit``. The
@@ -491,9 +515,14 @@ designs into Yosys with ``read_slang`` (the reference with its prefix taken
 off again), keeps their hierarchy, and leaves the kit's SRAMs and clock-gate
 cell as black boxes. eqy then matches registers and nets by name and proves
 each partition between them with its ``sat`` strategy. A partition that is
-not proven, a time-out or an error fails the target. On the RTL of this
-release eqy proved all 14,785 partitions equivalent in 32 min of wall time
-at three jobs. That is far beyond CI's time, so the proof runs only by hand.
+not proven, a time-out or an error fails the target. On the RTL of release
+2.0 eqy proved all 14,785 partitions equivalent in 32 min of wall time at
+three jobs. That is far beyond CI's time, so the proof runs only by hand. It
+cannot pass on the present RTL, which differs from 1.2's in the two repairs
+by design. Run on it, eqy stops while partitioning, because the mailbox's
+new input from the core reset synchronizer on ``ring_clk`` has no
+counterpart in 1.2, and the target fails with no proof. The lockstep runs
+are therefore the only comparison of the present RTL with 1.2's.
 ``make lockstep-formal-bad`` runs it on the delayed copy above and passes
 only if no proof results. There eqy stops while partitioning, because the
 reference's ``ob_voltage`` matches both ``ob_voltage`` and the copy's
@@ -747,6 +776,67 @@ catches 28 of 30 and 19 of 20, with mutants 3 and 110 caught by
 ``part_tb`` at seed 1, and ``signoff`` notes that 27 of 30 and 18 of 20 by the
 locked bench alone is what binds at a release. The committed configuration
 does not name ``part_tb``.
+
+Top extra bench
+===============
+
+``tests/extra_bench/top_tb.sv`` is a directed bench of ``atria_ics`` at its
+ports, beside the locked one, for the two repairs that the lockstep
+comparison names. It configures the block through the ring with the
+start-up of the integration notes, polls mailbox busy before every command,
+and ends each test with ``TOPBENCH PASS`` or ``TOPBENCH FAIL`` and a reason.
+``tests/extra_bench/run_top_bench.py`` builds it with Verilator and runs
+both tests, and fails on a missing tool, model or vector file, a crash, a
+time-out, or a test without exactly one result line.
+
+``stamp_race`` uses switch 9 alone (state 0x000200) and doubles the
+conductance in its words 172 and 173. Before the sweep it takes three sets
+of voltages at the ports: the state's miss, its hit after a rebuild from the
+old words, and its hit after a rebuild with only word 172 changed, and it
+checks that the three differ. Each of 40 trials starts with a flush and
+sends the write of word 172 with its ``ring_update`` edge between 5.875
+``clk`` cycles before and 3.875 after the edge that accepts a step on the
+state, in quarter cycles, followed by the write of word 173. A later step on
+the state must then miss (no rebuild) or hit with the old words' voltages. A
+hit with any other voltages fails the test, and so does a sweep that does
+not show both outcomes, since it would not have crossed the grant.
+
+``reset_startup`` first runs the start-up with no reset in it and takes the
+voltages of misses on 0x7FFFFF with three current vectors and of that
+state's hit. Then, five times, it changes base word 0 and stamp word 136,
+pulls ``rst_n`` low and runs the whole start-up on the ring while releasing
+``rst_n`` 4, 100, 200, 330 or 1,500 ``ring_clk`` cycles after it fell. If
+the final check reads clean flags, the voltages must equal those taken
+first. Last, it releases ``rst_n`` and sends a flush at the second
+``ring_clk`` edge after the release, and one at the third edge, which must
+be taken and executed. The first is only printed.
+
+``make extra-bench-top`` runs both tests on the checkout's RTL and must
+pass. ``make extra-bench-top-old`` runs them on release 1.2's RTL from
+``tests/reference/rtl_1.2`` and passes only if both tests fail on the
+design, not on the bench. Both are in CI and take about 35 s each at four
+threads:
+
+================  ==========================================  ===============================================
+Test              Checkout's RTL                              Release 1.2's RTL
+================  ==========================================  ===============================================
+``stamp_race``    passes: 24 trials without a rebuild, 16     fails: 4 wrong hits, at offsets of -0.875 to
+                  rebuilds from the old words                 -0.125 cycles, all with the voltages of word 172
+                                                              new and word 173 old
+``reset_startup`` passes: clean flags and the first voltages  fails at the releases after 330 and 1,500
+                  at all five release points                  cycles, with clean flags and node 0 at
+                                                              0x00087e where it must be 0x000cd3
+================  ==========================================  ===============================================
+
+The same counts came out at eight lanes, on copies of both RTLs, run by hand.
+On the repaired RTL, step 1 of the start-up waits for the reset, so all five
+release points fall inside it and differ only on 1.2's RTL. No run ended
+with a dropped bit reported, so that branch of the check is not exercised.
+Only the two changed words are known to be written again, because the
+simulation's SRAM models keep their words through a core reset. Switch 23
+is left out of the check state, since a rebuild with it faults. The
+reference voltages come from the ports, not from the model, so a fault that
+is the same with and without the overlapping reset would pass.
 
 Not covered
 ===========
