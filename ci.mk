@@ -7,12 +7,13 @@ CI_OUT := $(OUT_ROOT)/ci
 
 # The test command: bench, mutants and lock at both levels, the partition's
 # extra bench on the RTL and on its surviving mutants, the top's extra bench
-# on the RTL and on release 1.2's, where it must fail, the lockstep
+# on the RTL, on release 1.2's and on a surviving mutant, where it must
+# fail, the lockstep
 # comparison with release 1.2's RTL, its failing case and the held core
 # reset where the two differ, model tests,
 # the partition through placement with its checks, the diode-join check's
 # cases, early constraint checks
-ci: ci-signoff ci-signoff-part extra-bench-mutants extra-bench-top extra-bench-top-old lockstep lockstep-bad lockstep-repaired model-test lint ci-flow diode-joins-cases ci-early lanes
+ci: ci-signoff ci-signoff-part extra-bench-mutants extra-bench-top extra-bench-top-old extra-bench-top-mutant lockstep lockstep-bad lockstep-repaired model-test lint ci-flow diode-joins-cases ci-early lanes
 	@echo "CI PASS"
 
 ci-signoff:

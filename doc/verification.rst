@@ -807,15 +807,22 @@ state's hit. Then, five times, it changes base word 0 and stamp word 136,
 pulls ``rst_n`` low and runs the whole start-up on the ring while releasing
 ``rst_n`` 4, 100, 200, 330 or 1,500 ``ring_clk`` cycles after it fell. If
 the final check reads clean flags, the voltages must equal those taken
-first. Last, it releases ``rst_n`` and sends a flush at the second
-``ring_clk`` edge after the release, and one at the third edge, which must
-be taken and executed. The first is only printed.
+first. Last, it sends three flushes around a core reset: one while ``rst_n``
+is low and one at the second ``ring_clk`` edge after its release, which
+must both be ignored with update dropped set and command dropped clear, and
+one at the third edge, which must be taken and executed.
 
 ``make extra-bench-top`` runs both tests on the checkout's RTL and must
 pass. ``make extra-bench-top-old`` runs them on release 1.2's RTL from
 ``tests/reference/rtl_1.2`` and passes only if both tests fail on the
-design, not on the bench. Both are in CI and take about 35 s each at four
-threads:
+design, not on the bench. ``make extra-bench-top-mutant`` applies
+``tests/cases/topbench_mutants/core_reset_ring_released.patch``, the top's
+survivor 97 of ``signoff``'s draw (the core reset synchronizer on
+``ring_clk`` held released, so the mailbox never sees the core reset), and
+passes only if ``reset_startup`` fails and ``stamp_race`` passes. It fails
+on the update while ``rst_n`` is low (command dropped set, update dropped
+clear) and on the one at the second edge (executed). All three are in CI
+and take about 35 s each at four threads:
 
 ================  ==========================================  ===============================================
 Test              Checkout's RTL                              Release 1.2's RTL

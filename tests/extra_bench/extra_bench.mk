@@ -2,7 +2,7 @@
 
 EXTRA_BENCH_OUT := $(OUT_ROOT)/extra_bench
 
-.PHONY: extra-bench extra-bench-mutants extra-bench-top extra-bench-top-old
+.PHONY: extra-bench extra-bench-mutants extra-bench-top extra-bench-top-old extra-bench-top-mutant
 
 extra-bench:
 	$(PYTHON) tests/extra_bench/run_extra_bench.py --out $(EXTRA_BENCH_OUT)/bench --threads $(THREADS)
@@ -24,3 +24,12 @@ extra-bench-top-old:
 	$(PYTHON) tests/extra_bench/run_top_bench.py --rtl-list $(LOCKSTEP_REFERENCE)/files.txt \
 		--out $(EXTRA_BENCH_OUT)/top-old --threads $(THREADS) --models $(LOCKSTEP_MODELS) \
 		--expect-fail stamp_race,reset_startup
+
+# signoff's top survivor 97 (the core reset never reaches the mailbox) on a
+# patched copy of the RTL, where reset_startup must fail
+TOP_MUTANT := $(EXTRA_BENCH_OUT)/top-mutant
+extra-bench-top-mutant:
+	$(PYTHON) scripts/eco_source.py --patch tests/cases/topbench_mutants/core_reset_ring_released.patch \
+		--out $(TOP_MUTANT)/src
+	$(PYTHON) tests/extra_bench/run_top_bench.py --design $(TOP_MUTANT)/src/design.json --out $(TOP_MUTANT)/run \
+		--threads $(THREADS) --models $(LOCKSTEP_MODELS) --expect-fail reset_startup

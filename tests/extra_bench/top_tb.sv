@@ -643,6 +643,26 @@ module top_tb;
       $display("update at ring_clk edge %0d after rst_n rises: not executed, %s", edge_number, flags_text());
   endtask
 
+  // An update while rst_n is low, a flush again. It must be ignored with
+  // update dropped set, so after the release stamps changed still reads 1.
+  task automatic reset_update(output logic executed);
+    logic [42:0] word = {CMD_FLUSH, 8'd0, 32'd0};
+    @(negedge ring_clk);
+    rst_n = 1'b0;
+    ring_idle(10);
+    for (int i = 0; i < 43; i++)
+      ring_cycle(word[i], 1'b0, 1'b0);
+    ring_apply();
+    ring_idle(10);
+    #(ring_period * 0.3);
+    rst_n = 1'b1;
+    ring_idle(10);
+    wait_mailbox();
+    read_status();
+    executed = !status[ST_STAMPS_CHANGED];
+    $display("update while rst_n is low: %s, %s", executed ? "executed" : "not executed", flags_text());
+  endtask
+
   task automatic run_reset_startup();
     string difference;
     int clean = 0;
@@ -694,15 +714,25 @@ module top_tb;
                difference);
     end
 
-    // The edge before the boundary is reported, the boundary itself checked
+    // Updates while the core is in reset and at the edge before the
+    // boundary are ignored and set update dropped, the one at the boundary
+    // runs
+    command(CMD_CLEAR, 8'd0, 32'd0);
+    reset_update(executed);
+    if (executed || !status[ST_UPDATE_DROPPED] || status[ST_COMMAND_DROPPED])
+      error({"an update while rst_n is low was not ignored with update dropped: ", flags_text()});
+    command(CMD_CLEAR, 8'd0, 32'd0);
     release_update(2, executed, dropped);
+    if (executed || !status[ST_UPDATE_DROPPED] || status[ST_COMMAND_DROPPED])
+      error({"an update at ring_clk edge 2 after rst_n rises was not ignored with update dropped: ", flags_text()});
     command(CMD_CLEAR, 8'd0, 32'd0);
     release_update(3, executed, dropped);
     if (!executed || dropped)
       error({"an update at ring_clk edge 3 after rst_n rises was not taken and executed: ", flags_text()});
 
     finish_test($sformatf("%0d release points, %0d clean with the reference voltages, %0d with a dropped bit; %s",
-                          RELEASES, clean, reported, "update at edge 3 after the release executed"));
+                          RELEASES, clean, reported,
+                          "updates in the reset and at edge 2 ignored, at edge 3 executed"));
   endtask
 
   // Vector files
