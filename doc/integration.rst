@@ -77,7 +77,7 @@ of the top's sign-off run. On the build of runs ``signoff-solve_part-7`` and
 Clocks and resets
 =================
 
-``clk`` runs at up to 125 MHz (8.000 ns, the 125 MHz grade of release 2.0; the
+``clk`` runs at up to 125 MHz (8.000 ns, the 125 MHz grade since release 2.0; the
 specification's longest period is 8.695 ns, 115 MHz) and ``ring_clk`` at up
 to 25 MHz, unrelated to each other. Both enter on the south edge, in the channel between ``u_part2``
 and ``u_part3``. The block builds its own trees from these pins. The four
@@ -85,17 +85,17 @@ partition clock pins are driven by a branch of their own from the middle of
 the band, and the top's tree is balanced against the partitions' internal
 latency. The chip's tree therefore sees one clock pin per clock, with the
 insertion below from the pin to every flip-flop and SRAM clock pin of both
-levels (flat clock report of run ``flat-9``, release 2.0):
+levels (flat clock report of run ``flat-10``, release 2.0.1):
 
 ==============  ==========  ===================  ==========
 Clock           Corner      Insertion, ns        Skew, ns
 ==============  ==========  ===================  ==========
-``clk``         slow        2.177 to 2.716       0.539
-``clk``         typical     1.351 to 1.778       0.427
-``clk``         fast        0.894 to 1.244       0.349
-``ring_clk``    slow        1.246 to 1.715       0.469
-``ring_clk``    typical     0.804 to 1.138       0.334
-``ring_clk``    fast        0.552 to 0.800       0.249
+``clk``         slow        2.243 to 2.832       0.589
+``clk``         typical     1.421 to 1.786       0.365
+``clk``         fast        0.953 to 1.241       0.288
+``ring_clk``    slow        1.362 to 1.640       0.278
+``ring_clk``    typical     0.859 to 1.049       0.190
+``ring_clk``    fast        0.579 to 0.721       0.142
 ==============  ==========  ===================  ==========
 
 The budget is 5.1 ns of insertion and 0.8 ns of skew. The chip's tree should
@@ -257,14 +257,14 @@ Power
 
 Power comes from sign-off's simulation of the testbench's workload on the
 final netlists with extracted parasitics, at 125 MHz and the typical corner
-(runs ``signoff-atria_ics-9`` and ``signoff-solve_part-11`` of release 2.0).
+(runs ``signoff-atria_ics-10`` and ``signoff-solve_part-12`` of release 2.0.1).
 The workload solves on hits with ``me_valid`` high, which is the block's
 busiest normal operation. At 115 MHz release 1.2 drew 38.42 mW and 5.76 mW.
 
 ==========================  ===========
 Level                       Power, mW
 ==========================  ===========
-``atria_ics`` with its      41.24
+``atria_ics`` with its      41.76
 four partitions
 one ``solve_part``          6.23
 ==========================  ===========
@@ -314,7 +314,9 @@ Chain   Length      Flip-flops
                     2.0, which adds ``rebuild_fault`` to the top)
 1       1,518       the top's ``clk`` flip-flops
 2 to 5  1,441 each  one partition's ``clk`` flip-flops
-6       417         every ``ring_clk`` flip-flop, partitions first
+6       419         every ``ring_clk`` flip-flop, partitions first
+                    (417 before release 2.0.1, which adds the core
+                    reset synchronizer on ``ring_clk``)
 ======  ==========  ==============================================
 
 The resets must be held inactive during shift, since the reset

@@ -564,7 +564,14 @@ Draw                All modules   Control logic   Survivors  Set aside   Equival
 Top, default        27 of 30      20 of 20        3          4           1
 Top, ``--seed 2``   27 of 30      19 of 20        4          2           1
 Partition           27 of 30      18 of 20        5          2           0
+Top, 2.0.1          27 of 30      19 of 20        4          4           1
 ==================  ============  ==============  =========  ==========  ==========
+
+The last row is the default draw of the run of record of release 2.0.1
+(``signoff-atria_ics-10``) on the repaired RTL. It keeps the three survivors
+of 2.0's default draw and adds one in control logic, 97, the new core
+reset synchronizer on ``ring_clk`` held released. The partition's RTL and
+draw are unchanged.
 
 The seed 2 draw and the partition's draw give release 1.2's figures with the
 same survivors. The top's default draw caught 28 of 30 on release 1.2's RTL,
@@ -585,6 +592,12 @@ The survivors below change nothing that the ports can show, or nothing that
 the specification fixes, but their proof did not finish in the minute that
 ``signoff`` allows. The first three are from the default draw and the others
 from the draw of ``--seed 2``. No test can catch them, so none was added.
+
+Survivor 97 of release 2.0.1's draw, ``u_core_reset_ring.released`` stuck
+at 1, does change the ports: the mailbox takes an update while the core is
+in reset, and the core then drops it with command dropped set. The locked
+bench's ``mailbox_reset`` accepts either dropped bit after a core reset, so
+it passes. The top's extra bench catches it (Top extra bench).
 
 =============================================  ================================================
 Survivor                                       Why no test at the ports reaches it

@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something, newest last. Setup is at the slow corner
 with 5% derates and 0.26 ns uncertainty, hold at the fast corner, in mode
-``func``. Figures before the clock tree are with ideal clocks and placement
+``func``, except where a row names the corner. Figures before the clock tree are with ideal clocks and placement
 parasitics. Each run is named by the commit it was made from.
 
 .. list-table::
@@ -505,3 +505,36 @@ parasitics. Each run is named by the commit it was made from.
      - 
      - skew 0.539 ns, insertion 2.716 ns
      - Release 2.0
+   * - signoff-solve_part-12
+     - ab76374 (release 2.0.1's run of record)
+     - ``solve_part``
+     - ``make signoff THREADS=8 RECORD=1`` from an empty build at 8.000 ns: SIGNOFF PASS, 28 checks; every stage the same as release 2.0's by ``make base-check``
+     - +0.276
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 262,186 um2 cells, 54.1%, IR 0.087%, 6.23 mW; STRICT_PART
+     - Release 2.0.1
+   * - signoff-atria_ics-10
+     - same run
+     - ``atria_ics``
+     - whole sign-off at 8.000 ns: SIGNOFF PASS, 29 checks
+     - +0.198
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 454,204 um2 cells, IR 0.564%, 41.76 mW; STRICT_TOP
+     - Release 2.0.1
+   * - flat-10
+     - same run
+     - both
+     - own checks at 8.000 ns, flat setup and hold at both corners: all pass
+     - +0.200
+     - 0
+     - +0.067 (fast), +0.288 (slow)
+     - 
+     - 
+     - skew 0.589 ns, insertion 2.832 ns
+     - Release 2.0.1

@@ -2,22 +2,22 @@ name,figure,value
 atria_ics,bench_mac_lanes,4
 atria_ics,bench_solve_interval_cycles,16
 atria_ics,bench_solve_latency_cycles,27
-atria_ics,cell_area_um2,461023
+atria_ics,cell_area_um2,454204
 atria_ics,core_area_um2,8.40825e+06
 atria_ics,die_area_um2,8.45804e+06
-atria_ics,excepted_endpoints,1760
+atria_ics,excepted_endpoints,1862
 atria_ics,exceptions,8
-atria_ics,hold_slack_ns,0.074364
+atria_ics,hold_slack_ns,0.105291
 atria_ics,max_delays_ns,8
 atria_ics,period_ns,8
-atria_ics,power_mw,41.2403
-atria_ics,setup_slack_ns,0.178827
+atria_ics,power_mw,41.7566
+atria_ics,setup_slack_ns,0.197898
 atria_ics,solve_interval_times_lanes,64
 atria_ics,solve_latency_change,0
 atria_ics,solve_latency_over_mac_cycles,11
-atria_ics,synth_cells,14949
-atria_ics,timed_endpoints,18470
-atria_ics,wire_length_um,2.90674e+06
+atria_ics,synth_cells,14839
+atria_ics,timed_endpoints,18481
+atria_ics,wire_length_um,2.8911e+06
 atria_ics_eco1,bench_mac_lanes,4
 atria_ics_eco1,bench_solve_interval_cycles,16
 atria_ics_eco1,bench_solve_latency_cycles,27

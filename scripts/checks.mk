@@ -298,7 +298,7 @@ diode-joins-cases:
 # every entry through the top's GDS. It reads the build and never starts the
 # flow.
 BASE_BUILD ?= $(OUT_ROOT)
-BASE_LIST ?= runs/release-2.0/checksums.txt
+BASE_LIST ?= runs/release-2.0.1/checksums.txt
 BASE_UPTO ?= atria_ics:final.gds
 base-check:
 	@$(PYTHON) scripts/base_check.py --build $(BASE_BUILD) --list $(BASE_LIST) --upto $(BASE_UPTO) \
