@@ -83,7 +83,15 @@ exit status 0:
 ``lock`` is not applicable in a clone outside the project's checkout, and
 ``signoff lock`` passes in the checkout. The further excerpts, the release
 bars, the hand-off trial, the strict antenna reading and the stage
-checksums are in runs/release-2.0.1/. The ``ring_clk`` chain holds the two
+checksums are in runs/release-2.0.1/.
+
+On the same build ``signoff run --release`` passed at both levels
+(``solve_part`` 29 checks, ``atria_ics`` 30), ``make handoff-trial`` timed
+the top from the hand-off folder within 4 ps of its sign-off (limit
+0.160 ns), and ``make antenna-strict`` found no gate over 200 in either GDS.
+CI passed on a fresh clone of 64cf45f with an empty home folder in 6.3
+minutes, with the lockstep, the held core reset and the top's extra bench
+on the RTL, on 1.2's RTL and on survivor 97. The ``ring_clk`` chain holds the two
 flip-flops of the new synchronizer.
 
 Figures against release 2.0
@@ -107,6 +115,7 @@ IR drop, top and partition      0.558%, 0.087%        0.564%, 0.087%
 Power, top and partition        41.24, 6.23 mW        41.76, 6.23 mW
 Top cells                       461,023 um2           454,204 um2
 Least slew, capacitance left    37.0%, 40.2% (top)    31.4%, 23.6% (top)
+Strict antenna, over 200        2 (top), 0 (part)     0, 0
 Mutants, top                    27/30, 20/20          27/30, 19/20
 Mutants, partition              27/30, 18/20          27/30, 18/20
 ==============================  ====================  ====================

@@ -514,7 +514,7 @@ parasitics. Each run is named by the commit it was made from.
      - +0.054
      - 0
      - 0
-     - 262,186 um2 cells, 54.1%, IR 0.087%, 6.23 mW; STRICT_PART
+     - 262,186 um2 cells, 54.1%, IR 0.087%, 6.23 mW; strict antenna 0 over 200
      - Release 2.0.1
    * - signoff-atria_ics-10
      - same run
@@ -525,7 +525,7 @@ parasitics. Each run is named by the commit it was made from.
      - +0.105
      - 0
      - 0
-     - 454,204 um2 cells, IR 0.564%, 41.76 mW; STRICT_TOP
+     - 454,204 um2 cells, IR 0.564%, 41.76 mW; strict antenna 0 over 200
      - Release 2.0.1
    * - flat-10
      - same run
