@@ -444,9 +444,10 @@ The top segment is a mailbox for commands. On ``ring_update`` the ring side
 takes the command, address and data into holding flip-flops that have no reset
 and raises its request, but only if the mailbox is free (request low and the
 synchronized acknowledge low), the ring side is not within three cycles of
-its own reset, and the core is out of reset. An update while the mailbox is occupied is ignored: the held
-command is unchanged and the sticky update-dropped bit is set. A command code
-of 0 is not a command and is ignored without effect.
+its own reset, and the core is out of reset. An update while the mailbox is
+occupied is ignored: the held command is unchanged and the sticky
+update-dropped bit is set. A command code of 0 is not a command and is
+ignored without effect.
 
 The core side synchronizes the request with two flip-flops. When it sees the
 request high and its acknowledge low, it executes the command once (a stamp
